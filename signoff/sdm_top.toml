@@ -1,0 +1,15 @@
+include = "signoff/sdm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sdm_top/synth.v"
+def = "build/sdm_top/final.def"
+gds = "build/sdm_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
