@@ -155,7 +155,7 @@ Each lane works alone on its own symbol ``(I, Q)``.
 * The region is the byte ``{I[7:4] ^ 4'h8, Q[7:4] ^ 4'h8}``, a 16x16 grid in offset binary.
 * The region addresses two tables. The coordinate word (128 bits) holds candidate k at ``[16k+15:16k]`` =
   ``{ci[7:0], cq[7:0]}``, two's complement. The label word (64 bits) holds candidate k at ``[8k+7:8k]`` =
-  ``{valid, 1'b0, label[5:0]}``. Only candidates 0 to K-1 are read.
+  ``{valid, 1'b0, label[5:0]}``. Bit 6 is ignored, and only candidates 0 to K-1 are read.
 * Distance: ``d_k = (I - ci_k)^2 + (Q - cq_k)^2``, exact, 17 bits unsigned.
 * Nearest: the valid candidate with the smallest ``d_k``, the lowest k on a tie. Its coordinates are the
   decision and its distance the error that goes to the noise estimator.
@@ -184,7 +184,8 @@ table bus is not busy (below). Every lane accepts or drops the same cycles.
      - change at edge t+11, sampled at edge t+12 (latency 12)
 
 ``dec_valid[k]`` and ``llr_valid`` are high for exactly one cycle for each accepted symbol and low otherwise.
-``dec_data`` and ``llr_data`` load on every accepted symbol and hold their value in the cycles between. Back-to-back
+``dec_data`` and ``llr_data`` load on every accepted symbol and hold their value in the cycles between. They have no
+reset, so after ``rst_n`` they are unspecified until the next accepted symbol reaches them. Back-to-back
 symbols give one result per cycle, so the block sustains four symbols and 24 LLRs per cycle.
 
 Tables and the copy burst
@@ -196,7 +197,7 @@ shadow SRAMs at addresses 0 to 255 on consecutive cycles and writes the words in
 * ``tables_loaded`` is cleared by ``rst_n`` and at the start of each copy, and set by the copy's last write.
 * While ``tables_loaded`` is clear, and in each cycle in which a copy write is on the lane bus, the table bus is
   busy and every symbol is dropped.
-* A copy that starts at edge c0 (the edge at which the core accepts the command) drops the symbols sampled at
+* A copy that starts at edge c0 (the edge at which the core starts the burst) drops the symbols sampled at
   edges c0+1 to c0+258, exactly 258 consecutive cycles. The symbol sampled at c0+259 is the first that reads the
   new tables. Symbols sampled up to c0 complete with the old tables.
 * After ``rst_n``, every symbol is dropped until the first copy completes. A copy cut short by ``rst_n`` leaves
@@ -220,7 +221,8 @@ The scale is the same in all four lanes at every cycle. Its value is 256 after `
   the old.
 * With override enabled, the scale is the override value from the edge at which the core accepts ``LOAD``, and
   window ends change only the reported mean. Every symbol sampled after the ``LOAD`` transfer has ended uses
-  it. Turning override off keeps the current scale until the next window closes.
+  it. Turning override off keeps the current scale until the next window closes. A quotient replaces the scale only
+  if override is off at the edge at which it would load.
 
 Host registers
 --------------
@@ -320,7 +322,8 @@ Only control state is reset. Data registers keep their values.
    * - only ``hresetn``
      - the core keeps running, its tables, scale and configuration stay
    * - only ``rst_n``
-     - the host registers stay; commands get ERROR until ``HOST[0]`` clears
+     - the host registers stay; commands get ERROR until ``HOST[0]`` clears; decisions in flight, the open window and
+       the reported mean are discarded
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
