@@ -222,7 +222,7 @@ The scale is the same in all four lanes at every cycle. Its value is 256 after `
 * With override enabled, the scale is the override value from the edge at which the core accepts ``LOAD``, and
   window ends change only the reported mean. Every symbol sampled after the ``LOAD`` transfer has ended uses
   it. Turning override off keeps the current scale until the next window closes. A quotient replaces the scale only
-  if override is off at the edge at which it would load.
+  if override is off both when its window closes and at the edge at which the quotient would load.
 
 Host registers
 --------------
@@ -265,11 +265,13 @@ response. ``htrans`` IDLE and BUSY get a zero-wait OKAY. Reads of write-only reg
    * - 0x030
      - ``STATUS``
      - R, command
-     - a fresh snapshot: ``[11:0]`` scale, ``[16]`` override enable, ``[24]`` copy busy, ``[25]`` tables loaded
+     - a fresh snapshot: ``[11:0]`` scale, ``[16]`` override enable, ``[24]`` copy busy (set in a snapshot taken at
+       edges c0+1 to c0+258 of a copy), ``[25]`` tables loaded
    * - 0x034
      - ``NOISE``
      - R
-     - from the last ``STATUS`` snapshot: ``[16:0]`` last window's mean, ``[31]`` a window has closed since ``rst_n``
+     - from the last ``STATUS`` snapshot: ``[16:0]`` last window's mean (0 until a window has closed since
+       ``rst_n``), ``[31]`` a window has closed since ``rst_n``
    * - 0x038
      - ``HOST``
      - R
@@ -290,7 +292,9 @@ ends OKAY (a ``STATUS`` read returns the snapshot). One command is in flight at 
   change while the core may read them.
 * The core runs ``COMMIT`` and ``COPY`` only when no copy is reading the shadow tables. While a copy runs, such a
   command is held until the copy has made its last shadow read, then runs. A second ``COPY`` thus starts a
-  second burst after the first one's reads, and a ``COMMIT`` during a copy lands after it, so both complete.
+  second burst after the first one's reads, and a ``COMMIT`` during a copy lands after it, so both complete. A held
+  command is accepted at edge c0+257 at the earliest. A second copy that starts then keeps ``tables_loaded`` clear and
+  the bus busy without a gap.
 * ``LOAD`` and ``STATUS`` run at once, also during a copy.
 * While the core is in reset (``HOST[0]`` set), every command gets ERROR without a request, and a command in
   flight is withdrawn and gets ERROR. The core acts only on a request that it has seen rise after its own reset
@@ -320,10 +324,11 @@ Only control state is reset. Data registers keep their values.
    * - ``hresetn`` high at edge h
      - a transfer whose address phase is sampled at h is accepted
    * - only ``hresetn``
-     - the core keeps running, its tables, scale and configuration stay
+     - the core keeps running, its tables, scale and configuration stay; a command in flight is abandoned and runs
+       intact or not at all
    * - only ``rst_n``
      - the host registers stay; commands get ERROR until ``HOST[0]`` clears; decisions in flight, the open window and
-       the reported mean are discarded
+       the reported mean are discarded, the override turns off and the scale becomes 256
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

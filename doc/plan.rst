@@ -1,0 +1,181 @@
+Velveteen-SDM implementation plan
+=================================
+
+Velveteen-SDM is a four-lane soft demapper for 64-point geometric-shaped constellations. Every core clock each lane
+takes one equalized symbol, returns the nearest constellation point to carrier recovery as a hard decision, and
+sends six 6-bit max-log LLRs to the FEC. The block is built in ASAP7 for 1.125 GHz (888.9 ps) and is closed at SS,
+0.63 V, 100 C with 5% OCV, with hold also checked at FF. The ports, registers and cycle behaviour are specified in the
+interface specification (``doc/interface.rst``); this document gives the structure, the floorplan, the clocking and
+the budgets behind it.
+
+We harden the lane once and place it four times. The top holds the AHB-Lite slave, the shadow tables, the copy
+engine and the noise estimator.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Own cells (plan)
+     - SRAMs
+     - Units
+   * - ``sdm_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000
+     - ``fakeram_256x128`` (coordinates), ``fakeram_256x64`` (labels)
+     - ``sdm_lane_front``, ``sdm_distance`` (x K), ``sdm_min_tree`` (x 12), ``sdm_nearest``, ``sdm_llr`` (x 6)
+   * - ``sdm_top``
+     - 1
+     - 10,000
+     - ``fakeram_256x128``, ``fakeram_256x64`` (shadow copies)
+     - ``sdm_ahb_slave``, ``sdm_host_cdc``, ``sdm_table_store``, ``sdm_noise_est``
+
+The wrappers ``sdm_sram_coord``, ``sdm_sram_label``, ``sdm_sync``, ``sdm_reset_sync`` and ``sdm_clock_gate`` are
+shared. The plan totals 98,000 placed cells and 10 SRAMs.
+
+K, the number of candidates per region, is a parameter of ``sdm_lane`` with default 8 and a range of 6 to 8. The SRAM
+words stay 128 and 64 bits for every K. K is set once after the first synthesis, to bring the lane nearest to 22,000
+cells, and the top instantiates the lane without an override.
+
+Lane pipeline
+-------------
+
+The decision path is fixed at 9 register stages from symbol pin to decision pin, which is the most that carrier
+recovery's decision-directed loop allows. The LLR path has 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Decision and error path
+     - LLR path
+   * - 1
+     - symbol and table-bus input registers, region
+     -
+   * - 2
+     - SRAM read (address registered in the macro)
+     -
+   * - 3
+     - read-word register (192 bits)
+     -
+   * - 4
+     - differences, squares in carry-save form
+     -
+   * - 5
+     - compression, 17-bit distance add, label enables
+     -
+   * - 6 to 8
+     - argmin with coordinates, one level a stage
+     - tree levels 1 to 3
+   * - 9
+     - decision select into the decision port register
+     - ``m(b,1) - m(b,0)``
+   * - 10
+     -
+     - multiplier partial products
+   * - 11
+     -
+     - product register
+   * - 12
+     -
+     - shift, saturate, LLR port register
+
+Two reserves are kept for the ECOs. Stage 9's valid path keeps at least 150 ps of setup slack at SS, so that a
+12-bit threshold compare fits without a new stage. Stage 12 keeps at least 150 ps, so that a rounding adder fits.
+Each stage register bank has its own clock gate, enabled by the stage's valid. The SRAM clock pins are never gated,
+and their ``ce_in`` is the read valid OR the registered table write, so that a copy write is never lost behind a closed
+gate.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 888.9 ps (func), 10 ns (shift)
+     - lanes, table store, noise estimator
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns (func), 10 ns (shift)
+     - AHB slave and host registers
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
+In shift both clock ports are driven at 100 MHz, and no chain mixes the two domains, so no lockup latch is needed.
+
+``rst_n`` enters ``sdm_reset_sync``. Its first two flops clear asynchronously and release through the clock, and
+they are the only flops with an asynchronous reset, because ASAP7 has no scan flop with one. Two plain flops then
+retime the assertion as well, so that no synchronous-reset flop sees a reset edge in mid-cycle. The lanes register
+the result once more. ``hresetn`` is released on an ``hclk`` edge by the AMBA rules, so the ``hclk`` domain resets only
+while both the pin and its two-flop synchronized copy are low. Release then acts at once and the first transfer after
+it is taken, while assertion is retimed like ``rst_n``'s.
+
+Host crossing
+-------------
+
+Every host command crosses to ``clk`` by a four-phase request and acknowledge, each synchronized by ``sdm_sync``. The
+command code and its data stay in ``hclk`` registers that ``hresetn`` does not clear and that the host can only write
+while no command is in flight. The snapshot that answers a ``STATUS`` read returns the same way. The core's
+synchronized reset also crosses to ``hclk``, so that commands are refused while the core is in reset. These are the
+only paths between the domains, and each is bounded in the constraints by one ``clk`` period.
+
+Floorplan
+---------
+
+Data flows west to east in every lane, so the lanes are horizontal strips stacked north to south. Each lane's west
+edge faces carrier recovery and its east edge faces the FEC.
+
+* Die: rectangular. From north to south the top strip, then lanes 0 to 3, with channels of 8 um (12 um at most)
+  between the strip and lane 0 and between lanes. West and east margins of about 5 um hold the port buffers, and the
+  floorplan script places taps in their short rows.
+* Lane: coordinate SRAM flush with the west and south core edges, mirrored so that its pins face east. Label SRAM
+  flush with the south edge, pins facing west, 36 to 40 um east of the coordinate SRAM's pin edge, because labels are
+  needed two stages after the read and can travel. The distance units and tree leaves fill the crossbar between the
+  two pin edges. Tree roots, argmin and decision select sit north of the label SRAM, and the LLR units and their port
+  registers run along the east edge. Symbol and decision pins are on M6 and cross the coordinate SRAM, which blocks only
+  M1 to M4.
+* Top strip: the AHB slave under the north pins, the shadow SRAMs facing the table store. The broadcast bus leaves
+  southward on M7 over the lanes, with repeaters in the channels, and drops to each lane's north-edge pins. The scale,
+  reset and error buses use the same channels.
+* Routing: lanes up to M6, power included. Top signals up to M7, top power on M7 to M9. The top joins its M7 straps to
+  the lanes' M6 straps.
+* Clock: ``clk`` enters on the west edge at mid-height. The top tree drives the four lane clock pins and the top's own
+  flops, balanced with each lane's insertion delay from its views. The SRAM clock pins hang on the register tree.
+
+Budgets
+-------
+
+* Stage: 888.9 ps less 25 ps of uncertainty and 5% OCV on data and the uncommon clock path leaves about 810 ps. An
+  SDFHx1 at SS takes about 103 ps from clock to output and 35 ps of setup, so about 670 ps of logic remain. Stage 4
+  therefore ends with the squares in carry-save form. The SRAM has a typical view only and takes a 10% derate
+  (218 ps becomes 240 ps), and its inputs need about 50 ps of hold at every corner.
+* Ports: a west input keeps 888.9 - 578 - 25 = 286 ps from pin to the lane's port register, and a decision output the
+  same from the lane's register to the pin. LLR outputs keep 464 ps, AHB 1.35 ns each way.
+* Crossings: every path between ``hclk`` and ``clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one
+  ``clk`` period, with ``set_false_path -hold``.
+* Area (estimates before layout): about 3,600 flops a lane, 2,700 um2 of scan cells and 2,106 um2 of SRAM in 8,300 um2
+  of core. The die is about 100 x 490 um.
+* Static IR drop: 2.5% per rail in total, 1.8% for the top and 0.7% for each lane, because the top carries every
+  lane's current from the bumps. The SRAMs count 6 mW (256x128) and 4 mW (256x64). The supply comes from 16 um
+  flip-chip bumps, each rail's bumps 50 um apart, modelled as source points on the M9 straps under each bump.
+* SLVT: at most 35% of cells.
+* ECO: fewer than 2% of each partition's instances added or moved (about 440 in a lane, 200 in the top).
+
+Test and ECO provisions
+-----------------------
+
+* Full scan. Flops are swapped to scan flops after the floorplan and stitched by location after global placement,
+  about 300 flops a chain, one domain a chain. Each lane brings 12 chains to its north edge, and the top brings all
+  52 to ``scan_in`` and ``scan_out`` on the south edge. No chain ends on a synchronizer's first stage.
+* Clock gates come from ``sdm_clock_gate``, with the test enable on ``scan_en``.
+* ECO 1 (rounding to nearest in the LLR scaling) lands in lane stage 12. ECO 2 (decision valid dropped above a 12-bit
+  threshold set over AHB) adds a register in the top, a field in the configuration command and a compare in lane
+  stage 9, fed through ``spare_in``.
