@@ -13,3 +13,44 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdm_lane.case_func.sdc", "constraints/sdm_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdm_lane.case_shift.sdc", "constraints/sdm_lane.shift.sdc"]
+
+# Lane port budgets, derived from the top's in the plan's Budgets section
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.618]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+output_ns = [0.0, 0.618]
+
+[[timing.port]]
+name = "llr*"
+modes = ["func"]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]

@@ -1,0 +1,2 @@
+# Functional mode: the scan enable is held low.
+set_case_analysis 0 [get_ports scan_en]
