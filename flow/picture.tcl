@@ -1,0 +1,15 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+
+read_def $::env(DEF)
+
+# Cells, macros and pins only, about 400 pixels across, so that the picture stays under 300 KB.
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 400.0}] \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PNG)
