@@ -1,7 +1,6 @@
 {
   "top": "sdm_lane",
   "files": [
-    "rtl/sdm_sync.sv",
     "rtl/sdm_clock_gate.sv",
     "rtl/sdm_sram_coord.sv",
     "rtl/sdm_sram_label.sv",
@@ -14,15 +13,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "model/sdm_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/sdm_lane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/sdm_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
