@@ -356,7 +356,7 @@ class CycleModel:
             # A quotient still in the divider when rst_n falls never loads.
             if any(edge <= fall < edge + SCALE_DELAY for fall, _ in self.resets):
                 continue
-            events.append((edge + SCALE_DELAY, 1, "window", quotient))
+            events.append((edge + SCALE_DELAY, 1, "window", (edge, quotient)))
         for edge, end_edge, enable, value in self.loads:
             events.append((edge, 2, "load", (end_edge, enable, value)))
         events.sort(key=lambda event: (event[0], event[1]))
@@ -369,9 +369,11 @@ class CycleModel:
                 current, override = SCALE_RESET, False
                 start = when
             elif kind == "window":
-                if override:
+                # The override must be off both when the window closes and when its quotient loads.
+                close_edge, quotient = data
+                if override or self._override_at(close_edge):
                     continue
-                current = data
+                current = quotient
                 start = when
             else:
                 end_edge, enable, value = data
@@ -385,6 +387,17 @@ class CycleModel:
             for edge in range(max(0, start), cycles):
                 scale[edge] = {current}
         return [sorted(options) for options in scale]
+
+    def _override_at(self, edge):
+        enable = False
+        latest = -1
+        for load_edge, _, load_enable, _ in self.loads:
+            if latest < load_edge <= edge:
+                latest, enable = load_edge, load_enable
+        for fall, _ in self.resets:
+            if latest <= fall < edge:
+                enable = False
+        return enable
 
     def run(self, inputs):
         """inputs: one (sym_valid, [(i, q)] * 4) per edge."""
