@@ -138,7 +138,7 @@ Ports
      - in, out
      - 52
      -
-     - scan chains; ``scan_out`` shows the chains' last flops and has no meaning in functional mode
+     - scan chains; ``scan_out`` is gated by ``scan_en``, so it is 0 in functional mode
 
 The lane partition ``sdm_lane`` has ``clk``, ``rst_n``, ``sym_valid``, ``sym_i[7:0]``, ``sym_q[7:0]``,
 ``dec_valid``, ``dec_i[7:0]``, ``dec_q[7:0]``, ``llr_valid``, ``llr[35:0]``, ``tbl_we``, ``tbl_addr[7:0]``,

@@ -1,0 +1,15 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+read_lef $::env(LANE_LEF)
+
+read_def $::env(DEF)
+
+# Cells, macros and pins only. The die is five times taller than wide, so 0.25 um a pixel keeps the cells visible
+# and the file near 250 KB.
+save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PNG)
