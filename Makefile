@@ -133,6 +133,66 @@ sdm_lane-early: $(LANE)/2_place.odb
 
 .PHONY: sdm_lane-floorplan sdm_lane-place sdm_lane-abstract sdm_lane-picture sdm_lane-early
 
+# Clock tree with timing repair at SS and FF, routing, the final database, the GDS, the routed views for the top
+# and the full sign-off. The routed views stand apart from the early abstract, which the top reads until it
+# moves to them.
+LANE_BACK_FLOW = flow/common.tcl flow/lane/corners.tcl
+LANE_VIEWS = $(LANE)/views
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LANE_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(eval $(call stamp_rule,sdm_lane.3_cts,flow/lane/cts.tcl $(LANE_BACK_FLOW) $(LANE)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR)))
+$(LANE)/3_cts.odb: $(BUILD)/stamps/sdm_lane.3_cts
+	$(LANE_RUN) -log $(LANE)/3_cts.log flow/lane/cts.tcl
+
+$(eval $(call stamp_rule,sdm_lane.4_route,flow/lane/route.tcl $(LANE_BACK_FLOW) $(LANE)/3_cts.odb $(LANE_SDC),$(PLATFORM_DIR)))
+$(LANE)/4_route.odb: private THREADS = 8
+$(LANE)/4_route.odb: $(BUILD)/stamps/sdm_lane.4_route
+	$(LANE_RUN) -log $(LANE)/4_route.log flow/lane/route.tcl
+
+$(eval $(call stamp_rule,sdm_lane.5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) $(LANE)/4_route.odb $(LANE_SDC),$(PLATFORM_DIR)))
+$(LANE)/5_final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(BUILD)/stamps/sdm_lane.5_final
+	$(LANE_RUN) -log $(LANE)/5_final.log flow/lane/final.tcl
+
+# Macros without a layout of their own (the fakeram) are streamed as their LEF abstract.
+$(eval $(call stamp_rule,sdm_lane.gds,flow/gds.py $(LANE)/final.def,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS)))
+$(LANE)/final.gds: $(BUILD)/stamps/sdm_lane.gds
+	$(GDS_PYTHON) flow/gds.py --def $(LANE)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LANE_GDS_LEFS)) $(addprefix --gds ,$(LANE_GDS_CELLS)) \
+	    --abstract '^fakeram_' --top sdm_lane -o $@ > $(LANE)/gds.log 2>&1 || { tail -n 5 $(LANE)/gds.log; exit 1; }
+
+# One session a corner: with several loaded, the fast view would take the slow clock-to-output.
+$(eval $(call stamp_rule,sdm_lane.views,flow/lane/views.tcl flow/common.tcl $(LANE)/5_final.odb $(LANE)/final.spef $(LANE_SDC),$(PLATFORM_DIR)))
+$(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_VIEWS)/sdm_lane.lef &: $(BUILD)/stamps/sdm_lane.views
+	CORNER=SS $(LANE_RUN) -log $(LANE)/views_ss.log flow/lane/views.tcl
+$(LANE_VIEWS)/sdm_lane_tt.lib: $(BUILD)/stamps/sdm_lane.views
+	CORNER=TT $(LANE_RUN) -log $(LANE)/views_tt.log flow/lane/views.tcl
+$(LANE_VIEWS)/sdm_lane_ff.lib: $(BUILD)/stamps/sdm_lane.views
+	CORNER=FF $(LANE_RUN) -log $(LANE)/views_ff.log flow/lane/views.tcl
+
+sdm_lane-cts: $(LANE)/3_cts.odb
+sdm_lane-route: $(LANE)/4_route.odb
+sdm_lane-final: $(LANE)/5_final.odb
+sdm_lane-gds: $(LANE)/final.gds
+sdm_lane-views: $(LANE_VIEWS)/sdm_lane.lef $(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_VIEWS)/sdm_lane_tt.lib \
+    $(LANE_VIEWS)/sdm_lane_ff.lib
+
+# The picture is committed, so it is written only on request.
+sdm_lane-routed-picture: $(LANE)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def PNG=doc/images/sdm_lane_routed.png \
+	    $(OPENROAD) -no_init -no_splash -exit flow/lane/picture.tcl > $(LANE)/routed_picture.log 2>&1
+
+# A whole run takes minutes and much memory: one at a time on the machine.
+sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
+	signoff run signoff/sdm_lane.toml -j 8 --out $(LANE)/signoff
+
+.PHONY: sdm_lane-cts sdm_lane-route sdm_lane-final sdm_lane-gds sdm_lane-views sdm_lane-routed-picture \
+    sdm_lane-signoff
+
 # TOP LAYOUT
 # Floorplan with the lanes, the shadow SRAMs, the grid and the scan swap, then placement with the top's own
 # chains, the placed picture and the early sign-off. The lanes enter as their abstract and slow timing view.
@@ -154,12 +214,188 @@ sdm_top-early: $(TOP)/place.odb
 
 .PHONY: sdm_top-picture sdm_top-early
 
+# Clock tree with repair at SS and FF, routing, the final DEF and netlist, the GDS with the lanes' own layout,
+# the routed picture and the full sign-off. From the clock tree on, the top reads the lane's routed views, whose
+# LEF equals the placed abstract in size and pins.
+TOP_BACK_FLOW = flow/common.tcl flow/top/views.tcl flow/top/corners.tcl
+TOP_SDC = constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc
+TOP_ROUTED_VIEWS = $(LANE_VIEWS)/sdm_lane.lef $(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_VIEWS)/sdm_lane_tt.lib \
+    $(LANE_VIEWS)/sdm_lane_ff.lib
+TOP_RUN = RESULTS_DIR=$(TOP) LANE_LEF=$(LANE_VIEWS)/sdm_lane.lef LANE_LIB=$(LANE_VIEWS)/sdm_lane_ss.lib $(PNR_RUN)
+
+$(eval $(call stamp_rule,sdm_top.3_cts,flow/top/cts.tcl $(TOP_BACK_FLOW) $(TOP)/place.odb $(TOP_SDC) $(TOP_ROUTED_VIEWS),$(PLATFORM_DIR)))
+$(TOP)/3_cts.odb: $(BUILD)/stamps/sdm_top.3_cts
+	$(TOP_RUN) -log $(TOP)/3_cts.log flow/top/cts.tcl
+
+$(eval $(call stamp_rule,sdm_top.4_route,flow/top/route.tcl $(TOP_BACK_FLOW) $(TOP)/3_cts.odb $(TOP_SDC) $(TOP_ROUTED_VIEWS),$(PLATFORM_DIR)))
+$(TOP)/4_route.odb: private THREADS = 8
+$(TOP)/4_route.odb: $(BUILD)/stamps/sdm_top.4_route
+	$(TOP_RUN) -log $(TOP)/4_route.log flow/top/route.tcl
+
+$(eval $(call stamp_rule,sdm_top.final,flow/top/final.tcl $(TOP_BACK_FLOW) $(TOP)/4_route.odb $(TOP_SDC) $(TOP_ROUTED_VIEWS),$(PLATFORM_DIR)))
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(BUILD)/stamps/sdm_top.final
+	$(TOP_RUN) -log $(TOP)/final.log flow/top/final.tcl
+
+# The lane enters the GDS as its own routed layout, and the fakeram as its LEF abstract.
+TOP_GDS_LEFS = $(LANE_GDS_LEFS) $(LANE_VIEWS)/sdm_lane.lef
+TOP_GDS_CELLS = $(LANE_GDS_CELLS) $(LANE)/final.gds
+$(eval $(call stamp_rule,sdm_top.gds,flow/top/gds.py $(TOP)/final.def $(LANE_VIEWS)/sdm_lane.lef $(LANE)/final.gds,$(TOP_GDS_LEFS) $(TOP_GDS_CELLS)))
+$(TOP)/final.gds: $(BUILD)/stamps/sdm_top.gds
+	$(GDS_PYTHON) flow/top/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
+	    --abstract '^fakeram_' --top sdm_top -o $@ > $(TOP)/gds.log 2>&1 || { tail -n 5 $(TOP)/gds.log; exit 1; }
+
+sdm_top-cts: $(TOP)/3_cts.odb
+sdm_top-route: $(TOP)/4_route.odb
+sdm_top-final: $(TOP)/final.def
+sdm_top-gds: $(TOP)/final.gds
+
+# The picture is committed, so it is written only on request.
+sdm_top-routed-picture: $(TOP)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LANE_LEF=$(LANE_VIEWS)/sdm_lane.lef \
+	    PNG=doc/images/sdm_top_routed.png $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl \
+	    > $(TOP)/routed_picture.log 2>&1
+
+# The levels check needs the lane's own whole run on the same GDS, so that run comes first. One run at a time on
+# the machine, since a whole run takes much memory.
+sdm_top-signoff: $(TOP)/final.def $(TOP)/final.gds $(TOP_ROUTED_VIEWS) $(LANE)/final.gds
+	signoff run signoff/sdm_top.toml -j 8 --out $(TOP)/signoff
+
+.PHONY: sdm_top-cts sdm_top-route sdm_top-final sdm_top-gds sdm_top-routed-picture sdm_top-signoff
+
 # TEST CASES
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
 # CI
-ci: synth vt-share timing-synth equiv-lane
+# Each test runs in a make call of its own and writes its log to build/ci, so that a failure is counted and the
+# other tests still run. The count is the last line, and the target fails when any test failed. A test that
+# runs past CI_LIMIT seconds is stopped and fails.
+CI = $(BUILD)/ci
+CI_LIMIT ?= 1800
+CI_TESTS = top-function lane-function lane-place lane-checks lane-equiv lane-early top-early lane-floorplan \
+    floorplan-faults layout-faults
+LANE_SETTINGS = $(wildcard flow/lane/*.tcl)
+
+ci:
+	@mkdir -p $(CI); passed=0; failed=0; \
+	for test in $(CI_TESTS); do \
+	    start=$$(date +%s); \
+	    timeout $(CI_LIMIT) $(MAKE) --no-print-directory ci-$$test > $(CI)/$$test.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    if [ $$status -eq 124 ]; then echo "time-out after $(CI_LIMIT) s" >> $(CI)/$$test.log; fi; \
+	    echo "$$result $$test, $$(($$(date +%s) - start)) s, log in $(CI)/$$test.log"; \
+	    if [ $$result = FAIL ]; then tail -n 12 $(CI)/$$test.log | sed 's/^/    /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Function: the lock, design.json and the testbench on the RTL.
+ci-top-function:
+	signoff run signoff/sdm_top.toml --only lock,design,bench -j $(THREADS) --out $(CI)/top_function
+
+ci-lane-function:
+	signoff run signoff/sdm_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane_function
+
+# Lane flow through placement: synthesis, floorplan with the scan swap, placement with the chains.
+ci-lane-place: $(LANE)/2_place.odb
+
+ci-lane-checks: $(LANE)/2_place.odb
+	$(LANE_RUN) flow/ci_checks.tcl
+
+ci-lane-equiv: $(LANE)/2_place.odb
+	$(MAKE) --no-print-directory equiv-lane NETLIST=$(LANE)/placed.v
+
+# Early sign-off: the lane on its placed DEF, the top on its netlist, because CI does not place the top.
+ci-lane-early: $(LANE)/2_place.odb
+	signoff run signoff/sdm_lane.toml --early $(LANE)/placed.def -j $(THREADS) --out $(CI)/lane_early
+
+ci-top-early: $(TOP)/synth.v
+	signoff run signoff/sdm_top.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI)/top_early
+
+ci-lane-floorplan: $(LANE)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE)/placed.def --start $(LANE)/1_floorplan.def \
+	    --settings $(LANE_SETTINGS)
+
+# Both checks must fail on damaged copies of their inputs.
+ci-floorplan-faults: $(LANE)/2_place.odb
+	$(PYTHON) scripts/floorplan_faults.py $(LANE)/placed.def --start $(LANE)/1_floorplan.def \
+	    --settings $(LANE_SETTINGS) --out $(CI)/floorplan_faults
+
+ci-layout-faults: $(LANE)/2_place.odb
+	$(PYTHON) scripts/layout_faults.py --run '$(PNR_RUN)' --database $(LANE)/2_place.odb --sdc $(LANE_SDC) \
+	    --out $(CI)/layout_faults
+
+# The top's own check, for a placed top outside CI.
+floorplan-top: $(TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py top $(TOP)/placed.def --lef $(LANE)/sdm_lane.lef \
+	    --settings $(wildcard flow/top/*.tcl)
+
+.PHONY: $(addprefix ci-,$(CI_TESTS)) floorplan-top
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/sdm_lane $(BUILD)/sdm_top
+
+# OWN CHECKS
+# A shift through every scan chain of a placed or later netlist, and four-state runs of the top from power-up.
+# Later netlists are given as LANE_NETLIST and TOP_NETLIST. The top's shift needs the lane netlist that the top
+# was built on.
+DFT = $(BUILD)/dft
+LANE_NETLIST ?= $(LANE)/placed.v
+TOP_NETLIST ?= $(TOP)/placed.v
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS = tb/fakeram_256x128.sv tb/fakeram_256x64.sv
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
+SCAN_MODELS = $(addprefix --cell-model ,$(CELL_MODELS)) $(addprefix --macro-model ,$(MACRO_MODELS))
+
+scan-shift-lane:
+	@rm -rf $(DFT)/lane && mkdir -p $(DFT)/lane
+	@$(SCAN_SHIFT) prepare $(LANE_NETLIST) --top sdm_lane --out $(DFT)/lane $(SCAN_MODELS) \
+	    --clock clk --set scan_en=1 --set rst_n=1
+	$(call simulate,$(DFT)/lane/files.f,scan_shift_tb,$(DFT)/lane/sim.log,$(SIM_NETLIST_FLAGS))
+	@$(SCAN_SHIFT) check --out $(DFT)/lane
+
+scan-shift-top:
+	@rm -rf $(DFT)/top && mkdir -p $(DFT)/top
+	@$(SCAN_SHIFT) prepare $(TOP_NETLIST) $(LANE_NETLIST) --top sdm_top --out $(DFT)/top $(SCAN_MODELS) \
+	    --clock clk --clock hclk --set scan_en=1 --set test_mode=1 --set rst_n=1 --set hresetn=1
+	$(call simulate,$(DFT)/top/files.f,scan_shift_tb,$(DFT)/top/sim.log,$(SIM_NETLIST_FLAGS))
+	@$(SCAN_SHIFT) check --out $(DFT)/top
+
+# FOUR_STATE_RTL swaps in a changed copy of the RTL, FOUR_STATE_ARGS passes plusargs (+core_reset_cycles=N).
+# four-state-gates runs the same bench with the four lanes as the lane netlist, four-state-top-gates with the
+# whole top as netlists.
+FOUR_STATE_RTL ?= $(TOP_RTL)
+FOUR_STATE_ARGS ?=
+GATES_RUN = $(DFT)/four_state_gates
+GATES_FILES = $(filter-out rtl/sdm_lane.sv,$(FOUR_STATE_RTL)) $(LANE_NETLIST) $(GATES_RUN)/cell_variants.v
+TOP_GATES_RUN = $(DFT)/four_state_top_gates
+TOP_GATES_FILES = $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_GATES_RUN)/cell_variants.v
+
+# $(call four_state,FOLDER,FILES,OPTIONS)
+define four_state
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) $(MACRO_MODELS) $(CELL_MODELS) tb/four_state_tb.sv > $(1)/files.f
+	$(call simulate,$(1)/files.f,four_state_tb,$(1)/sim.log,$(3) $(FOUR_STATE_ARGS))
+	@grep -h '^four-state: .*PASS$$' $(1)/sim.log || { tail -n 20 $(1)/sim.log; exit 1; }
+endef
+
+four-state:
+	$(call four_state,$(DFT)/four_state,$(FOUR_STATE_RTL),)
+
+four-state-gates:
+	@mkdir -p $(GATES_RUN)
+	@$(SCAN_SHIFT) variants $(LANE_NETLIST) $(SCAN_MODELS) --out $(GATES_RUN)/cell_variants.v
+	$(call four_state,$(GATES_RUN),$(GATES_FILES),$(SIM_NETLIST_FLAGS))
+
+four-state-top-gates:
+	@mkdir -p $(TOP_GATES_RUN)
+	@$(SCAN_SHIFT) variants $(TOP_NETLIST) $(LANE_NETLIST) $(SCAN_MODELS) --out $(TOP_GATES_RUN)/cell_variants.v
+	$(call four_state,$(TOP_GATES_RUN),$(TOP_GATES_FILES),$(SIM_NETLIST_FLAGS))
+
+.PHONY: scan-shift-lane scan-shift-top four-state four-state-gates four-state-top-gates
