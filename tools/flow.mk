@@ -40,3 +40,13 @@ define prove
 	@cd "$$(realpath $(BUILD)/$(1)/equiv)" && { $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; grep -h 'Verdict' equiv.log || tail -n 5 equiv.log; exit $$status; }
 endef
+
+# SIMULATION
+# Netlists run from x with the kit's cell models and without their specify blocks.
+SIM_FLAGS = --timescale 1ns/1ps
+SIM_NETLIST_FLAGS = -nospecify
+# $(call simulate,FILE_LIST,TOP,LOG,OPTIONS)
+define simulate
+	@echo "simulation of $(2), log in $(3)"
+	@$(SIM) sim $(SIM_FLAGS) $(4) -f $(1) --top $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+endef
