@@ -157,12 +157,12 @@ $(eval $(call stamp_rule,sdm_lane.5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) 
 $(LANE)/5_final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(BUILD)/stamps/sdm_lane.5_final
 	$(LANE_RUN) -log $(LANE)/5_final.log flow/lane/final.tcl
 
-# Macros without a layout of their own (the fakeram) are streamed as their LEF abstract.
+# The fakeram has no layout and is streamed as an empty cell.
 $(eval $(call stamp_rule,sdm_lane.gds,flow/gds.py $(LANE)/final.def,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS)))
 $(LANE)/final.gds: $(BUILD)/stamps/sdm_lane.gds
 	$(GDS_PYTHON) flow/gds.py --def $(LANE)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(LANE_GDS_LEFS)) $(addprefix --gds ,$(LANE_GDS_CELLS)) \
-	    --abstract '^fakeram_' --top sdm_lane -o $@ > $(LANE)/gds.log 2>&1 || { tail -n 5 $(LANE)/gds.log; exit 1; }
+	    --empty '^fakeram_' --top sdm_lane -o $@ > $(LANE)/gds.log 2>&1 || { tail -n 5 $(LANE)/gds.log; exit 1; }
 
 # One session a corner: with several loaded, the fast view would take the slow clock-to-output.
 $(eval $(call stamp_rule,sdm_lane.views,flow/lane/views.tcl flow/common.tcl $(LANE)/5_final.odb $(LANE)/final.spef $(LANE_SDC),$(PLATFORM_DIR)))
@@ -243,7 +243,7 @@ $(eval $(call stamp_rule,sdm_top.gds,flow/top/gds.py $(TOP)/final.def $(LANE_VIE
 $(TOP)/final.gds: $(BUILD)/stamps/sdm_top.gds
 	$(GDS_PYTHON) flow/top/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
-	    --abstract '^fakeram_' --top sdm_top -o $@ > $(TOP)/gds.log 2>&1 || { tail -n 5 $(TOP)/gds.log; exit 1; }
+	    --empty '^fakeram_' --top sdm_top -o $@ > $(TOP)/gds.log 2>&1 || { tail -n 5 $(TOP)/gds.log; exit 1; }
 
 sdm_top-cts: $(TOP)/3_cts.odb
 sdm_top-route: $(TOP)/4_route.odb
