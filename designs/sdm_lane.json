@@ -24,7 +24,42 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "sdm_tb",
+    "files": [
+      "rtl/sdm_sync.sv",
+      "rtl/sdm_reset_sync.sv",
+      "rtl/sdm_ahb_slave.sv",
+      "rtl/sdm_host_cdc.sv",
+      "rtl/sdm_table_store.sv",
+      "rtl/sdm_noise_est.sv",
+      "rtl/sdm_top.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/sdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=copy +seed=2",
+      "+test=noise +seed=3",
+      "+test=edge +seed=4",
+      "+test=ahb +seed=5",
+      "+test=powerup +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=core_reset +seed=7",
+      "+test=core_reset +seed=12",
+      "+test=host_reset +seed=8",
+      "+test=handshake +seed=9",
+      "+test=handshake +seed=10",
+      "+test=min_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+    ],
+    "instance": "dut.u_lane0"
+  },
   "spec": "doc/interface.rst",
   "model": "model/sdm_model.py",
   "macros": [

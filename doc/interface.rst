@@ -315,8 +315,9 @@ Only control state is reset. Data registers keep their values.
    * - Event
      - What is seen
    * - ``rst_n`` falls between edges e0 and e1
-     - symbols sampled from edge e4 on are dropped; ``dec_valid`` and ``llr_valid`` are low from edge e4 on (the
-       results of symbols sampled at e1 to e3 are lost); the core's command state and ``tables_loaded`` clear
+     - symbols sampled from edge e4 on are dropped; the ``dec_valid`` and ``llr_valid`` registers clear at edge e4,
+       so the pins are low in the cycle after e4 and sampled low from e5 on (the results of symbols sampled at e1 to
+       e3 are lost); the core's command state and ``tables_loaded`` clear at e3
    * - ``rst_n`` rises between edges r0 and r1
      - the top leaves reset at edge r5 and the lanes at r6; symbols stay dropped until a copy completes
    * - ``hresetn`` low at edges h1 and h2
