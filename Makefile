@@ -136,7 +136,7 @@ sdm_lane-early: $(LANE)/2_place.odb
 # Clock tree with timing repair at SS and FF, routing, the final database, the GDS, the routed views for the top
 # and the full sign-off. The routed views stand apart from the early abstract, which the top reads until it
 # moves to them.
-LANE_BACK_FLOW = flow/common.tcl flow/lane/corners.tcl
+LANE_BACK_FLOW = flow/common.tcl flow/lane/timing.tcl
 LANE_VIEWS = $(LANE)/views
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -157,7 +157,8 @@ $(eval $(call stamp_rule,sdm_lane.5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) 
 $(LANE)/5_final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(BUILD)/stamps/sdm_lane.5_final
 	$(LANE_RUN) -log $(LANE)/5_final.log flow/lane/final.tcl
 
-# The fakeram has no layout and is streamed as an empty cell.
+# The fakeram has no layout and is streamed as an empty cell. Its LEF abstract is not drawn in, because it puts
+# each M4 pin 24 nm from a supply stripe of the macro, against the deck's M4 spacing of 40 nm.
 $(eval $(call stamp_rule,sdm_lane.gds,flow/gds.py $(LANE)/final.def,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS)))
 $(LANE)/final.gds: $(BUILD)/stamps/sdm_lane.gds
 	$(GDS_PYTHON) flow/gds.py --def $(LANE)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -236,7 +237,7 @@ $(eval $(call stamp_rule,sdm_top.final,flow/top/final.tcl $(TOP_BACK_FLOW) $(TOP
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(BUILD)/stamps/sdm_top.final
 	$(TOP_RUN) -log $(TOP)/final.log flow/top/final.tcl
 
-# The lane enters the GDS as its own routed layout, and the fakeram as its LEF abstract.
+# The lane enters the GDS as its own routed layout, and the fakeram as an empty cell, as in the lane.
 TOP_GDS_LEFS = $(LANE_GDS_LEFS) $(LANE_VIEWS)/sdm_lane.lef
 TOP_GDS_CELLS = $(LANE_GDS_CELLS) $(LANE)/final.gds
 $(eval $(call stamp_rule,sdm_top.gds,flow/top/gds.py $(TOP)/final.def $(LANE_VIEWS)/sdm_lane.lef $(LANE)/final.gds,$(TOP_GDS_LEFS) $(TOP_GDS_CELLS)))
@@ -274,15 +275,24 @@ cases:
 # runs past CI_LIMIT seconds is stopped and fails.
 CI = $(BUILD)/ci
 CI_LIMIT ?= 1800
-CI_TESTS = top-function lane-function lane-place lane-checks lane-equiv lane-early top-early lane-floorplan \
+CI_PARALLEL = top-function lane-function
+CI_TESTS = four-state lane-place lane-checks lane-equiv lane-scan-shift lane-early top-early lane-floorplan \
     floorplan-faults layout-faults
 LANE_SETTINGS = $(wildcard flow/lane/*.tcl)
 
+# The two function runs are the longest and read only the sources, so they run side by side from the start.
 ci:
-	@mkdir -p $(CI); passed=0; failed=0; \
-	for test in $(CI_TESTS); do \
-	    start=$$(date +%s); \
-	    timeout $(CI_LIMIT) $(MAKE) --no-print-directory ci-$$test > $(CI)/$$test.log 2>&1; status=$$?; \
+	@mkdir -p $(CI); passed=0; failed=0; begin=$$(date +%s); \
+	for test in $(CI_PARALLEL); do \
+	    ( timeout $(CI_LIMIT) $(MAKE) --no-print-directory ci-$$test > $(CI)/$$test.log 2>&1; \
+	      echo $$? > $(CI)/$$test.status ) & \
+	done; \
+	for test in $(CI_TESTS) $(CI_PARALLEL); do \
+	    case " $(CI_PARALLEL) " in *" $$test "*) wait; start=$$begin; \
+	       status=$$(cat $(CI)/$$test.status 2>/dev/null || echo 1);; \
+	    *) start=$$(date +%s); \
+	       timeout $(CI_LIMIT) $(MAKE) --no-print-directory ci-$$test > $(CI)/$$test.log 2>&1; status=$$?;; \
+	    esac; \
 	    if [ $$status -eq 0 ]; then \
 	        result=PASS; passed=$$((passed + 1)); \
 	    else \
@@ -295,12 +305,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Function: the lock, design.json and the testbench on the RTL.
+# Function: the lock, design.json, the testbench on the RTL, its coverage and the mutants it catches.
 ci-top-function:
-	signoff run signoff/sdm_top.toml --only lock,design,bench -j $(THREADS) --out $(CI)/top_function
+	signoff run signoff/sdm_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/top_function
 
 ci-lane-function:
-	signoff run signoff/sdm_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane_function
+	signoff run signoff/sdm_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/lane_function
+
+ci-four-state:
+	$(MAKE) --no-print-directory four-state
+
+ci-lane-scan-shift: $(LANE)/2_place.odb
+	$(MAKE) --no-print-directory scan-shift-lane LANE_NETLIST=$(LANE)/placed.v
 
 # Lane flow through placement: synthesis, floorplan with the scan swap, placement with the chains.
 ci-lane-place: $(LANE)/2_place.odb
@@ -399,3 +415,130 @@ four-state-top-gates:
 	$(call four_state,$(TOP_GATES_RUN),$(TOP_GATES_FILES),$(SIM_NETLIST_FLAGS))
 
 .PHONY: scan-shift-lane scan-shift-top four-state four-state-gates four-state-top-gates
+
+# SIGN-OFF
+# make signoff builds both levels to GDS, runs the whole sign-off of the lane and then of the top, and then the
+# project's own checks on the final netlists and parasitics. Each step runs in a make call of its own and writes
+# its log to build/flat/steps, so that a failing step is counted and the later steps still run. A step that
+# runs past SIGNOFF_LIMIT seconds is stopped and fails.
+FLAT = $(BUILD)/flat
+SIGNOFF_LIMIT ?= 10800
+SIGNOFF_STEPS = lane-build top-build lane-signoff top-signoff flat-timing port-skew scan-shift-lane scan-shift-top \
+    four-state vt-share vt-share-final floorplan-lane floorplan-top
+
+signoff:
+	@mkdir -p $(FLAT)/steps; passed=0; failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    timeout $(SIGNOFF_LIMIT) $(MAKE) --no-print-directory signoff-$$step > $(FLAT)/steps/$$step.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    if [ $$status -eq 124 ]; then echo "time-out after $(SIGNOFF_LIMIT) s" >> $(FLAT)/steps/$$step.log; fi; \
+	    line="$$result $$step, $$(($$(date +%s) - start)) s, log in $(FLAT)/steps/$$step.log"; \
+	    echo "$$line"; summary="$$summary$$line\n"; \
+	    if [ $$result = FAIL ]; then tail -n 12 $(FLAT)/steps/$$step.log | sed 's/^/    /'; fi; \
+	done; \
+	printf "\nSign-off summary\n$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every level to GDS, with the lane's routed views that the top reads.
+signoff-lane-build: $(LANE)/final.gds sdm_lane-views
+signoff-top-build: $(TOP)/final.gds
+
+# A whole run also exits 0 on an open verdict, so the step reads the verdict from the run's report. The folders
+# are those that sdm_lane-signoff and sdm_top-signoff write.
+LANE_SIGNOFF = $(LANE)/signoff
+TOP_SIGNOFF = $(TOP)/signoff
+signoff_verdict = $(PYTHON) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+    print(sys.argv[1], verdict); sys.exit(verdict != "PASS")' $(1)/report.json
+
+signoff-lane-signoff: sdm_lane-signoff
+	@$(call signoff_verdict,$(LANE_SIGNOFF))
+
+signoff-top-signoff: sdm_top-signoff
+	@$(call signoff_verdict,$(TOP_SIGNOFF))
+
+signoff-flat-timing: flat-timing
+signoff-port-skew: port-skew
+signoff-four-state: four-state
+signoff-vt-share: vt-share
+signoff-vt-share-final: vt-share-final
+signoff-floorplan-lane: ci-lane-floorplan
+signoff-floorplan-top: floorplan-top
+
+signoff-scan-shift-lane: $(LANE)/final.v
+	$(MAKE) --no-print-directory scan-shift-lane LANE_NETLIST=$(LANE)/final.v
+
+signoff-scan-shift-top: $(TOP)/final.v $(LANE)/final.v
+	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(TOP)/final.v LANE_NETLIST=$(LANE)/final.v
+
+# Flat timing of the whole die from the netlists and parasitics of both sign-off runs, one session for each mode
+# and corner, with every lane annotated by the lane's own SPEF. Each session also measures the clock arrival at
+# the registers on the top's port paths.
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+FLAT_SDC_func = constraints/sdm_top.case_func.sdc constraints/sdm_top.sdc
+FLAT_SDC_shift = constraints/sdm_top.case_shift.sdc constraints/sdm_top.shift.sdc
+FLAT_SESSIONS = func-SS func-FF shift-SS shift-FF
+FLAT_THREADS ?= $(THREADS)
+# Drivers that a session accepts without full parasitics, nets across a lane boundary aside.
+FLAT_UNANNOTATED_LIMIT ?= 10
+
+# The kit's clock gates put a condition on their clock arc that the timer takes as unknown once scan_en is held
+# high, and the clock then stops at every gate. The sessions read copies of the SEQ libraries without it.
+flat_libs = $(foreach library,$(1),\
+    $(if $(findstring _SEQ_,$(library)),$(FLAT)/liberty/$(notdir $(library)),$(library)))
+FLAT_LIBS_SS = $(call flat_libs,$(SLOW_LIBS)) $(MACRO_LIBS)
+FLAT_LIBS_FF = $(call flat_libs,$(FAST_LIBS)) $(MACRO_LIBS)
+
+$(FLAT)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+$(addprefix flat-,$(FLAT_SESSIONS)): flat-%: $(filter $(FLAT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
+	@mkdir -p $(FLAT) && rm -f $(FLAT)/timing_$*.log $(FLAT)/port_skew_$*.txt
+	@FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS='$(FLAT_LIBS_$(call flat_corner,$*))' \
+	    FLAT_SDC='$(FLAT_SDC_$(call flat_mode,$*))' FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	    FLAT_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
+	    FLAT_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(call flat_corner,$*).spef \
+	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	    FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(call flat_corner,$*).spef \
+	    PORT_SKEW_REPORT=$(FLAT)/port_skew_$*.txt \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/timing_$*.log 2>&1; \
+	    status=$$?; grep -h '^flat ' $(FLAT)/timing_$*.log || tail -n 5 $(FLAT)/timing_$*.log; exit $$status
+
+# Four sessions side by side, with one thread each.
+flat-timing:
+	@$(MAKE) --no-print-directory -k -j 4 FLAT_THREADS=1 $(addprefix flat-,$(FLAT_SESSIONS))
+
+# The flat sessions write the reports, and this target judges the last ones written.
+port-skew:
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	    report=$(FLAT)/port_skew_$$session.txt; \
+	    if [ ! -s $$report ]; then echo "port skew $$session: FAIL, no report in $$report"; status=1; continue; fi; \
+	    tail -n 1 $$report; \
+	    tail -n 1 $$report | grep -q ': PASS$$' || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share of the routed lane and of the whole die, whose netlist is the top's with the lane's appended. The
+# sign-off runs' netlists are read, because they hold no filler, decap or tap cells.
+vt-share-final:
+	@mkdir -p $(FLAT)
+	$(PYTHON) scripts/vt_share.py $(LANE_SIGNOFF)/layout/final.v --top sdm_lane --json $(FLAT)/vt_share_lane.json
+	cat $(TOP_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v > $(FLAT)/die.v
+	$(PYTHON) scripts/vt_share.py $(FLAT)/die.v --top sdm_top --json $(FLAT)/vt_share_die.json
+
+# The steps are named one by one, so that a step without a rule fails instead of passing as an empty target.
+.PHONY: signoff signoff-lane-build signoff-top-build signoff-lane-signoff signoff-top-signoff signoff-flat-timing \
+    signoff-port-skew signoff-scan-shift-lane signoff-scan-shift-top signoff-four-state signoff-vt-share \
+    signoff-vt-share-final signoff-floorplan-lane signoff-floorplan-top flat-timing $(addprefix flat-,$(FLAT_SESSIONS)) \
+    port-skew vt-share-final

@@ -30,7 +30,7 @@ machine's sign-off command `signoff`, which judges every level. ASAP7 is read fr
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off function checks of both levels, the lane flow through placement with its checks, equivalence, the early sign-off of both levels and the floorplan check |
+| `make ci THREADS=8` | the test command: the sign-off function checks of both levels, the lane flow through placement with its checks, equivalence, the early sign-off of both levels and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make sdm_lane-place`, `make sdm_top-place` | floorplan and placement of a level |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
