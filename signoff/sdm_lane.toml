@@ -54,3 +54,16 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# Scan flops are swapped in and stitched in layout, so neither the synthesised netlist nor the RTL has the
+# chains. The scan inputs are rewired, and the scan outputs, gated by scan_en, are compared with it held low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare_in is read by nothing in the base revision and carries the decision threshold of the second ECO"
