@@ -187,7 +187,7 @@ sdm_lane-routed-picture: $(LANE)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def PNG=doc/images/sdm_lane_routed.png \
 	    $(OPENROAD) -no_init -no_splash -exit flow/lane/picture.tcl > $(LANE)/routed_picture.log 2>&1
 
-# A whole run takes minutes and much memory: one at a time on the machine.
+# A whole run takes about 15 minutes and much memory, so only one should run on the machine at a time.
 sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
 	signoff run signoff/sdm_lane.toml -j 8 --out $(LANE)/signoff
 
