@@ -346,4 +346,5 @@ Only control state is reset. Data registers keep their values.
      - covers its own two-flop assertion and the drain of a core acknowledge
 
 After a ``clk`` reset the host resends ``CONFIG`` with ``LOAD`` and starts a copy; the shadow tables keep
-their contents. In shift mode (``test_mode`` high) both resets act directly on the pins.
+their contents. In shift mode (``test_mode`` high) the asynchronous flops of the ``rst_n`` synchronizer are held out
+of reset, and neither reset affects shifting, because every scan flop then takes its scan input.

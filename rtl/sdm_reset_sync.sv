@@ -6,14 +6,17 @@ module sdm_reset_sync (
     output logic rst_sync_n
 );
 
+    logic chain_reset_n;
     logic release_meta;
     logic release_n;
     logic assert_meta;
-    logic assert_n;
+
+    // Shift mode holds the asynchronous flops out of reset, so the tester's rst_n never clears them mid-shift.
+    assign chain_reset_n = rst_n | test_mode;
 
     // RELEASE
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge chain_reset_n) begin
+        if (!chain_reset_n) begin
             release_meta <= 1'b0;
             release_n <= 1'b0;
         end else begin
@@ -26,10 +29,7 @@ module sdm_reset_sync (
     // mid-cycle would disagree. Two plain flops retime it.
     always_ff @(posedge clk) begin
         assert_meta <= release_n;
-        assert_n <= assert_meta;
+        rst_sync_n <= assert_meta;
     end
-
-    // TEST BYPASS
-    assign rst_sync_n = test_mode ? rst_n : assert_n;
 
 endmodule

@@ -50,7 +50,7 @@ module sdm_top (
 
     // Assertion waits for the synchronized copy, release acts at once because AMBA already releases hresetn
     // on an hclk edge. This keeps the first transfer after release.
-    assign host_reset_n = test_mode ? hresetn : hresetn || hresetn_synced;
+    assign host_reset_n = hresetn || hresetn_synced;
 
     // HOST REGISTERS
     logic [127:0] stage_coord;
