@@ -1,0 +1,81 @@
+source [file join [file dirname [file normalize [info script]]] views.tcl]
+source [file join [file dirname [file normalize [info script]]] corners.tcl]
+
+read_db $build_dir/place.odb
+set_kit_rules
+define_top_scenes {SS TT FF}
+read_sdc $sdc
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# CLOCK TREE
+# The lane pins are sinks with the insertion delay of their timing view, so the tree clocks the top's registers
+# about that much after the lane pins. The SRAM clock pins are taken as sinks of the register tree. Skew is
+# bounded because the builder would otherwise spend it on timing, and the slew aim is the 60 ps that sign-off
+# allows at clock pins.
+clock_tree_synthesis -max_skew 20 -max_slew 60
+report_cts -out_file $build_dir/cts.rpt
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE CHECKS
+# An SRAM or a lane on a branch of its own is clocked far from the top's registers, which costs hold buffers
+# on every path between them. Stop here if that happens.
+set report [open $build_dir/cts_tree.rpt w]
+set offsets [report_clock_balance {slow fast} $report]
+close $report
+set balance_limit 30.0
+foreach {scene sink offset} $offsets {
+    if {abs($offset) > $balance_limit} {
+        error [format "cts: %s is clocked %+.1f ps from the top's registers (%s)" $sink $offset $scene]
+    }
+}
+
+# SETUP REPAIR
+# Setup is repaired in the functional mode, with the test inputs held low. The scan inputs into the lanes are
+# left out for this repair alone. In that mode scan_en holds the lanes' scan flops in capture, but the lane's
+# timing view has setup arcs on its scan inputs all the same, and the 420 um from the south edge to lane 0
+# can't be crossed in half a period. Chasing them stops the repair before it reaches the paths that it can
+# close, so a second pass takes them in once the rest is closed. No buffer is taken out, or the repeaters that
+# placement gave those wires would go with them.
+read_sdc [file rootname $sdc].case_func.sdc
+set lane_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == sdm_lane" *] -filter "name =~ scan_in*"]
+set_false_path -setup -from [get_ports {scan_in[*]}] -to $lane_scan_inputs
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+unset_path_exceptions -setup -from [get_ports {scan_in[*]}] -to $lane_scan_inputs
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+
+# HOLD REPAIR
+# The test inputs are freed again, so that the scan paths get their hold buffers too. Hold is worst at FF
+# for most paths and at TT for the symbol inputs, so both scenes count.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# SAVE
+write_db $build_dir/3_cts.odb
+
+# REPORTS
+# Skew counts the lanes' own insertion, without which every lane pin reads 200 ps early.
+foreach scene {slow fast} {
+    report_clock_skew -scenes $scene -include_internal_latency -digits 1
+}
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+read_sdc [file rootname $sdc].case_func.sdc
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+    > $build_dir/cts_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+    >> $build_dir/cts_paths.rpt
