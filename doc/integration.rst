@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``sdm_top``. The block's behaviour at its ports is specified in the
+interface specification (``doc/interface.rst``); this page covers what the block needs from its surroundings.
+
+Outline and views
+-----------------
+
+The block is a rectangle of 103.302 x 520.830 um (53,803 um2) with 8 um channels, as R03 and R05 in ``runs/``
+record. Signals use M1 to M7, and M7 is also used over the lanes. The supply is on M7 to M9 and the M9 straps are
+the supply pins. ``make handoff`` writes the views into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``sdm_top.gds`` (the lanes' GDS merged in), ``sdm_top.lef`` (abstract)
+   * - Timing
+     - ``sdm_top_ss.lib``, ``sdm_top_tt.lib``, ``sdm_top_ff.lib``, each written in a session of its own
+   * - Netlist
+     - ``sdm_top.v`` (top) and ``sdm_lane.v`` (the lane, instantiated four times)
+   * - Parasitics
+     - ``sdm_top_<corner>.spef`` and ``sdm_lane_<corner>.spef`` from the sign-off extraction
+   * - Constraints
+     - ``sdm_top.func.sdc`` and ``sdm_top.shift.sdc``
+
+The fakeram SRAMs are empty cells in the GDS. Their LEF abstract sets the keep-outs that the lanes' wiring respects.
+
+Pins and budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Budget outside the block (func)
+   * - west
+     - ``sym_valid``, ``sym_data``, ``dec_valid``, ``dec_data``, ``clk``, ``rst_n``
+     - 578 ps input and output delay; each lane's bits sit beside that lane
+   * - east
+     - ``llr_valid``, ``llr_data``
+     - 400 ps output delay
+   * - north
+     - AHB-Lite, ``hclk``, ``hresetn``
+     - 1.125 ns each way
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[51:0]``, ``scan_out[51:0]``
+     - half a period in shift mode; ``scan_out`` is 0 in func
+
+Port delays count from the mean clock arrival at the block's registers, and are met with ports driven by a
+``BUFx2_ASAP7_75t_R`` and loaded by 5 fF. ``rst_n`` is asynchronous. ``hresetn`` must be released on an ``hclk``
+edge, as AMBA requires, and is timed as an AHB input.
+
+Clocks
+------
+
+``clk`` (1.125 GHz) enters on the west edge at mid-height and ``hclk`` (400 MHz) on the north edge. The two are
+asynchronous and every crossing is inside the block. Both run at 100 MHz in shift mode (``scan_en`` and
+``test_mode`` high). The block's registers are balanced within it. The insertion delay from the ``clk`` pin to the
+registers is given by the timing views; the chip's tree should present the pin with the slew of a strong buffer.
+
+Supply
+------
+
+The static IR-drop limit of 2.5% per rail is split 1.8% for the top and 0.7% for each lane, because the top carries
+every lane's current. The figures rest on this supply model, which the chip must provide:
+
+* flip-chip bumps of 16 um, each rail's bumps on a 50 um grid, the VDD and VSS grids offset by half a step in x and y
+  and the pattern centred on the die;
+* the bump's current entering the M9 straps under its footprint (the source points that the sign-off IR check uses,
+  written by ``flow/top/pdn.tcl``);
+* the SRAMs counted at 6 mW (256x128) and 4 mW (256x64) each, as the SRAM views give no power.
+
+A supply with fewer bumps, or bumps fed through a single point each, reads higher drop and needs the analysis
+repeated.
+
+Test
+----
+
+52 scan chains run from ``scan_in`` to ``scan_out``: chains 12k to 12k+11 are lane k's, 48 to 50 the top's ``clk``
+flops and 51 its ``hclk`` flops. Each chain holds one clock domain, so no lockup latch is needed. The scan flops have
+only an inverted output, so a chain inverts at each flop it passes. ``make scan-shift-top`` shifts a pattern
+through every chain of the final netlists.

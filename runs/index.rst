@@ -1,0 +1,70 @@
+Runs
+====
+
+One row a run that decided something. Setup is the worst slack at SS, hold the worst at FF, both in ``func`` after
+extraction where the stage is routed, and on placement estimates before. DRC counts the router's markers (the
+sign-off deck where a sign-off run was made). Area is the standard-cell area without fill, taps and decaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - both
+     - synthesis
+     - +49.7 (lane), +145.1 (top)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2,398 (lane), 346 (top)
+     - ``r01_sizing.rst``
+   * - R02
+     - lane
+     - placement
+     - +35.7
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 2,729 (scan netlist)
+     - ``r02_lane_place.rst``
+   * - R03
+     - top
+     - placement
+     - -2.0
+     - -2.0
+     - not timed
+     - 0
+     - n/a
+     - n/a
+     - ``r03_top_place.rst``
+   * - R04
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,987
+     - ``r04_lane_signoff.rst``
+   * - R05
+     - top
+     - sign-off, SIGNOFF FAIL (slack, ir open)
+     - -73.5 (scan inputs only)
+     - -715.9
+     - +8.9
+     - 0
+     - 0
+     - see record
+     - ``r05_top_route.rst``
