@@ -61,6 +61,18 @@ module sdm_distance (
         return level_d;
     endfunction
 
+    // Sum bit 1 and carry bits 0, 1, 3 and 15 of a square are zero for every 9-bit difference, so stage 4 drops
+    // them and stage 5 puts zeros back in their place.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic [26:0] pack_square(input logic [31:0] vectors);
+        return {vectors[30:20], vectors[18], vectors[15:2], vectors[0]};
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function automatic logic [31:0] unpack_square(input logic [26:0] kept);
+        return {1'b0, kept[26:16], 1'b0, kept[15], 2'b00, kept[14:1], 1'b0, kept[0]};
+    endfunction
+
     // STAGE 4: DIFFERENCES AND SQUARES
     logic [8:0]  difference_i;
     logic [8:0]  difference_q;
@@ -72,25 +84,29 @@ module sdm_distance (
     assign square_i = square(difference_i);
     assign square_q = square(difference_q);
 
-    logic [31:0] square_i_s4;
-    logic [31:0] square_q_s4;
+    logic [26:0] square_i_s4;      // {carry[14:4], carry[2], sum[15:2], sum[0]}
+    logic [26:0] square_q_s4;
     logic [15:0] coord_s4;
     logic        valid_s4;
     logic [5:0]  label_s4;
 
     always_ff @(posedge stage4_clk) begin
-        square_i_s4 <= square_i;
-        square_q_s4 <= square_q;
+        square_i_s4 <= pack_square(square_i);
+        square_q_s4 <= pack_square(square_q);
         coord_s4 <= candidate_coord;
         valid_s4 <= candidate_valid;
         label_s4 <= candidate_label;
     end
 
     // STAGE 5: DISTANCE AND LABEL ENABLES
+    logic [31:0] vectors_i;
+    logic [31:0] vectors_q;
     logic [16:0] total;
 
-    assign total = {1'b0, square_i_s4[15:0]} + {1'b0, square_i_s4[31:16]}
-                 + {1'b0, square_q_s4[15:0]} + {1'b0, square_q_s4[31:16]};
+    assign vectors_i = unpack_square(square_i_s4);
+    assign vectors_q = unpack_square(square_q_s4);
+    assign total = {1'b0, vectors_i[15:0]} + {1'b0, vectors_i[31:16]}
+                 + {1'b0, vectors_q[15:0]} + {1'b0, vectors_q[31:16]};
 
     always_ff @(posedge stage5_clk) begin
         distance <= total;

@@ -41,7 +41,9 @@ module sdm_llr (
     logic [59:0] level2 [3];
     logic [59:0] level3 [2];
     logic [59:0] level4;
-    logic [59:0] level5;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [59:0] level5;            // bits 59, 35 to 30 and 5 to 0 are not registered
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
         for (int row = 0; row < 12; row++) begin
@@ -65,14 +67,16 @@ module sdm_llr (
         level5 = add3(level4[29:0], level4[59:30], level3[1][59:30]);
     end
 
-    logic [29:0] product_sum;
-    logic [29:0] product_carry;
+    // Carry bits 29 and 5 to 0 are zero for every difference and scale, so they are not registered. With nothing
+    // to add below bit 6, the low six sum bits can never carry into bit 6, and they are dropped as well.
+    logic [29:6] product_sum;
+    logic [28:6] product_carry;
     logic        empty_one_s10;
     logic        empty_zero_s10;
 
     always_ff @(posedge stage10_clk) begin
-        product_sum <= level5[29:0];
-        product_carry <= level5[59:30];
+        product_sum <= level5[29:6];
+        product_carry <= level5[58:36];
         empty_one_s10 <= empty_one_s9;
         empty_zero_s10 <= empty_zero_s9;
     end
@@ -84,7 +88,7 @@ module sdm_llr (
     logic               empty_zero_s11;
 
     always_ff @(posedge stage11_clk) begin
-        shifted <= 18'((product_sum + product_carry) >> 12);
+        shifted <= 18'((product_sum + {1'b0, product_carry}) >> 6);
         empty_one_s11 <= empty_one_s10;
         empty_zero_s11 <= empty_zero_s10;
     end

@@ -4,15 +4,15 @@ sdm_lane,bench_llrs_per_cycle,24
 sdm_lane,bench_stream_end_ns,12133.1
 sdm_lane,bench_stream_start_ns,9047.8
 sdm_lane,bench_symbols_per_cycle,4
-sdm_lane,cell_area_um2,2987.46
-sdm_lane,core_area_um2,8515.42
-sdm_lane,die_area_um2,9120.31
+sdm_lane,cell_area_um2,2876.88
+sdm_lane,core_area_um2,8278.01
+sdm_lane,die_area_um2,8874.63
 sdm_lane,excepted_endpoints,0
 sdm_lane,exceptions,2
-sdm_lane,hold_slack_ns,0.009015
+sdm_lane,hold_slack_ns,0.007973
 sdm_lane,period_ns,0.888889
-sdm_lane,power_mw,20.6351
-sdm_lane,setup_slack_ns,0.021482
-sdm_lane,synth_cells,16580
-sdm_lane,timed_endpoints,16184
-sdm_lane,wire_length_um,90630.2
+sdm_lane,power_mw,20.5683
+sdm_lane,setup_slack_ns,0.028518
+sdm_lane,synth_cells,15765
+sdm_lane,timed_endpoints,15796
+sdm_lane,wire_length_um,88188.5
