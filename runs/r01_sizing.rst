@@ -54,9 +54,9 @@ about 25% under the planned 22,000 cells and the top about 78% under its planned
 about 70,000 cells against the plan's 98,000. No logic was added to reach a size. The cell figures of the plan
 were estimates, and the floorplan takes its sizes from these netlists.
 
-Two things in the netlist cost cells without function and are left for a later RTL clean-up:
+Two things in the netlist cost cells without function:
 
-* 122 flops hold constants (80 carry-save bits of the squares in ``sdm_distance``, 42 of the product carry in
-  ``sdm_llr``). Synthesis keeps them because every register keeps its RTL name.
+* 122 flops held constants (80 carry-save bits of the squares in ``sdm_distance``, 42 of the product carry in
+  ``sdm_llr``). Synthesis kept them because every register keeps its RTL name. R06 removed them from the RTL.
 * About 3,900 inverters, roughly one a flop, because the scan-capable flops have only an inverted output and every
-  register keeps its stored polarity.
+  register keeps its stored polarity. These stay.
