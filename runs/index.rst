@@ -68,3 +68,13 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - see record
      - ``r05_top_route.rst``
+   * - R06
+     - lane
+     - sign-off, SIGNOFF PASS (recorded)
+     - +28.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,877
+     - ``r06_lane_trim.rst``
