@@ -184,8 +184,8 @@ sdm_lane-views: $(LANE_VIEWS)/sdm_lane.lef $(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_
 # The picture is committed, so it is written only on request.
 sdm_lane-routed-picture: $(LANE)/final.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def PNG=doc/images/sdm_lane_routed.png \
-	    $(OPENROAD) -no_init -no_splash -exit flow/lane/picture.tcl > $(LANE)/routed_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def PNG=doc/images/sdm_lane_routed.png PIXELS=360 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/routed_picture.log 2>&1
 
 # A whole run takes about 15 minutes and much memory, so only one should run on the machine at a time.
 sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
@@ -542,3 +542,31 @@ vt-share-final:
     signoff-port-skew signoff-scan-shift-lane signoff-scan-shift-top signoff-four-state signoff-vt-share \
     signoff-vt-share-final signoff-floorplan-lane signoff-floorplan-top flat-timing $(addprefix flat-,$(FLAT_SESSIONS)) \
     port-skew vt-share-final
+
+# HAND-OFF
+# The views that chip integration takes: GDS, abstract, a timing view per corner (each in a session of its own),
+# the netlists, the sign-off extraction's parasitics and the constraints of each mode.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+
+handoff: $(TOP)/final.gds $(TOP)/4_route.odb $(TOP)/final.spef $(LANE)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/sdm_top.gds
+	cp $(LANE)/final.v $(HANDOFF)/sdm_lane.v
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) RESULTS_DIR=$(TOP) LANE_LEF=$(LANE_VIEWS)/sdm_lane.lef \
+	    LANE_LIB=$(LANE_VIEWS)/sdm_lane_$$(echo $$corner | tr A-Z a-z).lib \
+	    $(PNR_RUN) -log $(HANDOFF)/views_$$corner.log flow/top/handoff.tcl || exit 1; \
+	done
+	for level in sdm_top sdm_lane; do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        spef=$(BUILD)/$$level/signoff/parasitics/$$corner.spef; \
+	        test -s $$spef || { echo "no sign-off parasitics at $$spef: run make $$level-signoff first"; exit 1; }; \
+	        cp $$spef $(HANDOFF)/$${level}_$$(echo $$corner | tr A-Z a-z).spef; \
+	    done; \
+	done
+	cat constraints/sdm_top.case_func.sdc constraints/sdm_top.sdc > $(HANDOFF)/sdm_top.func.sdc
+	cat constraints/sdm_top.case_shift.sdc constraints/sdm_top.shift.sdc > $(HANDOFF)/sdm_top.shift.sdc
+	@ls -l $(HANDOFF)
+
+.PHONY: handoff

@@ -17,9 +17,12 @@ set bump_shift {VDD 0.25 VSS -0.25}
 
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells, and the lanes cut them. M7 to M9 run over
-# the whole die. The M8 and M9 straps repeat five times a bump step, so that one strap of each rail lies centred
-# under every bump of that rail, and the M9 straps are the supply pins.
-set strap_pitch [expr {$bump_pitch / 5}]
+# the whole die. The M8 and M9 straps repeat ten times a bump step, so that one strap of each rail lies centred
+# under every bump of that rail, and the M9 straps are the supply pins. At five times a step the thin top metal
+# left the label SRAM in the strip's north-east corner, 38 um from the nearest VDD bump, over the drop limit.
+# Straps as long as the die need 1 um of spacing, which caps their width at 1.5 um.
+set strap_pitch [expr {$bump_pitch / 10}]
+set strap_width 1.5
 proc strap_offset {centre origin} {
     set first [expr {$centre + [dict get $::bump_shift VDD] * $::bump_pitch - $origin}]
     return [expr {$first - $::strap_pitch * floor($first / $::strap_pitch)}]
@@ -30,10 +33,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
-    -offset [strap_offset $centre_y $core_y0]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
-    -offset [strap_offset $centre_x $core_x0]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset [strap_offset $centre_y $core_y0]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset [strap_offset $centre_x $core_x0]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -44,8 +47,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
-# The M7 straps land on the lanes' M6 supply straps.
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells sdm_lane
+# The M7 straps land on the lanes' M6 supply straps. The core grid keeps two rows (0.54 um) clear above each
+# lane. Where an M6 strap lay right over a lane's M5 pins, with the M5 straps ending on it, the router could
+# reach those pins only by a jog on M4 and left spacing violations there.
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells sdm_lane -halo [list 0 0 0 $halo_y]
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.08
 
 # SHADOW SRAMS
@@ -57,6 +62,12 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The sign-off drop analysis feeds each SRAM at a single point, and with the core's M7 every 10.8 um only two
+# straps of a rail cross the label SRAM. Four times as many M7 straps over the SRAMs take the current up to M8.
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

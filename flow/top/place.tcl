@@ -137,6 +137,48 @@ foreach port [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers locked"
 
+# SYMBOL VALID
+# sym_valid feeds all four lanes, 157 um up and down from its pin, and the lane budget leaves the top 40 ps of
+# it. Timing-driven placement strings four buffers in series along it, with a detour through the channel below
+# the pin. They are taken out, the port buffer becomes a BUFx24 that drives the four lane pins straight, and the
+# net is kept from later repair. The lanes' setup on sym_valid grows with the edge at their pins, so the driver
+# is sized for the 50 to 70 fF of the whole tree.
+set valid_buffer [[lindex [[[$block findBTerm sym_valid] getNet] getITerms] 0] getInst]
+set valid_tree [[$valid_buffer findITerm Y] getNet]
+set lane_pins {}
+set repeaters {}
+set nets [list $valid_tree]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sdm_lane"} {
+            lappend lane_pins $iterm
+        } else {
+            lappend repeaters $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+}
+foreach iterm $lane_pins {
+    $iterm connect $valid_tree
+}
+replace_cell [get_cells [$valid_buffer getName]] BUFx24_ASAP7_75t_SL
+set_dont_touch [get_nets [$valid_tree getName]]
+set_dont_touch [get_cells [$valid_buffer getName]]
+detailed_placement
+puts "place: sym_valid driven by [$valid_buffer getName] ([[$valid_buffer getMaster] getName]) to\
+    [llength $lane_pins] lane pins, [llength $repeaters] repeaters taken out"
+
 # MARGINS
 # Beside the lanes the west and east margins hold only the port buffers. Repeaters of the buses then stand in
 # the channels, and the wires between them cross the lanes on M7 instead of crowding the margins.

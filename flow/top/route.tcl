@@ -7,57 +7,8 @@ define_top_scenes {SS TT FF}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# STRAPS AT THE LANE EDGES
-# The core grid ends 0.18 um above lane 1's north edge, with an M6 strap right over the lane's M5 pins and the
-# M5 straps ending on it, and the router left a dozen spacing violations at those pins. Supply metal on
-# M5 and up that starts less than 0.5 um above a lane's north edge is cut back to two rows (0.54 um) above it,
-# about the room that the other lanes have: M6 straps there go with their vias, and M5 straps over the lane are
-# shortened. The rows of the channel begin higher up, so no cell loses a connection.
-set keep_out [expr {round(0.5 * $dbu)}]
-set clearance [expr {round(0.54 * $dbu)}]
-set cut 0
-foreach lane [$block getInsts] {
-    if {[[$lane getMaster] getName] ne "sdm_lane"} {
-        continue
-    }
-    set lane_box [$lane getBBox]
-    set edge [$lane_box yMax]
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach wire [$swire getWires] {
-                if {[$wire yMin] < $edge || [$wire yMin] >= $edge + $keep_out} {
-                    continue
-                }
-                if {[$wire isVia]} {
-                    set via [$wire getBlockVia]
-                    if {$via eq "NULL"} {
-                        set via [$wire getTechVia]
-                    }
-                    if {[[$via getBottomLayer] getRoutingLevel] >= 5} {
-                        odb::dbSBox_destroy $wire
-                        incr cut
-                    }
-                    continue
-                }
-                set layer [$wire getTechLayer]
-                if {[$layer getName] eq "M6"} {
-                    odb::dbSBox_destroy $wire
-                    incr cut
-                } elseif {[$layer getName] eq "M5" && [$wire xMin] >= [$lane_box xMin]
-                        && [$wire xMax] <= [$lane_box xMax]} {
-                    odb::dbSBox_create $swire $layer [$wire xMin] [expr {$edge + $clearance}] [$wire xMax] \
-                        [$wire yMax] [$wire getWireShapeType]
-                    odb::dbSBox_destroy $wire
-                    incr cut
-                }
-            }
-        }
-    }
-}
-puts "route: $cut supply shapes cut back at the lanes' north edges"
+# SUPPLY CHECK
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name -error_file $build_dir/route_grid_$net_name.rpt
 }
@@ -103,14 +54,16 @@ report_tns -max -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -min -digits 1
 
-# LANE CLOCK DELAYS
-# The tree puts the lanes' registers within 20 ps of the mean of the top's, which leaves the symbol valid short
-# of setup: one pin spreads it over all four lanes, 150 um and more to lanes 0 and 3, with 40 ps of the port
-# budget for the top. Up to two buffers in front of a lane's clock pin move that lane toward 50 ps after the
-# mean. The decision outputs keep over 40 ps of setup then, and the symbol data, with 80 ps to spare, take the
-# hold buffers. Each buffer is judged by the lane's whole offset, since its slower edge also lengthens the tree
-# inside the lane, and the one of three that lands nearest is kept, or none.
-set target 50.0
+# LANE BALANCE
+# The tree leaves a lane up to 20 ps before or after the mean of the top's registers, and the symbol valid, with
+# 40 ps of the port budget for the top over 157 um, loses whatever a lane is early. A lane that is early gets up
+# to two buffers in front of its clock pin, each kept only where it brings the lane nearer to the mean. The
+# lanes are never clocked later on purpose: flat timing counts the port budgets from the mean of all registers,
+# which the lanes dominate. Each buffer is judged by the lane's whole offset, since its slower edge also
+# lengthens the tree inside the lane, and the one of three that lands nearest is kept, or none.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set target 0.0
 set delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set mean [top_register_mean slow]
 foreach lane [get_cells -filter "ref_name == sdm_lane" *] {
@@ -123,7 +76,7 @@ foreach lane [get_cells -filter "ref_name == sdm_lane" *] {
         }
         set pin_box [[$block findITerm $name/clk] getBBox]
         set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
-        set buffer_name ${name}_clock_delay
+        set buffer_name ${name}_clock_balance
         insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $name/clk] -location $location \
             -buffer_name $buffer_name -net_name $buffer_name
         set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] \
@@ -152,24 +105,19 @@ foreach lane [get_cells -filter "ref_name == sdm_lane" *] {
         set offset $best_offset
     }
     puts [format "route: %s clocked %+.1f ps from the top's registers with %s" $name $offset \
-        [expr {[llength $kept] ? [join $kept ", "] : "no delay buffer"}]]
+        [expr {[llength $kept] ? [join $kept ", "] : "no buffer"}]]
 }
 
 # REPAIR ON EXTRACTED WIRES
 # Setup in the functional mode, hold with the test inputs free, as after the clock tree. The setup pass keeps
 # every buffer, because it runs with the scan paths cut by case analysis and would take out the hold buffers on
-# them. The scan inputs into the lanes come in only in a second pass, as after the clock tree. The setup margin
-# covers sign-off, which reads the symbol valid 10 ps later than this extraction. The hold margin is small,
-# because the repair also pads ends that meet it narrowly: at 5 ps that took 40 ps of setup from the decision
-# outputs. An electrical repair is left out: here it buffers some 2,800 nets over the lanes against crosstalk,
-# which no limit asks for, and costs nearly 80 ps of setup.
+# them. The setup margin covers sign-off, which reads the symbol valid 10 ps later than this extraction. The
+# hold margin is small, because the repair also pads ends that meet it narrowly: at 5 ps that took 40 ps of
+# setup from the decision outputs. An electrical repair is left out: here it buffers some 2,800 nets over the
+# lanes against crosstalk, which no limit asks for, and costs nearly 80 ps of setup.
 remove_fillers
 global_route -start_incremental
 read_sdc [file rootname $sdc].case_func.sdc
-set lane_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == sdm_lane" *] -filter "name =~ scan_in*"]
-set_false_path -setup -from [get_ports {scan_in[*]}] -to $lane_scan_inputs
-repair_timing -setup -setup_margin 15 -skip_buffer_removal
-unset_path_exceptions -setup -from [get_ports {scan_in[*]}] -to $lane_scan_inputs
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 2
