@@ -570,3 +570,11 @@ handoff: $(TOP)/final.gds $(TOP)/4_route.odb $(TOP)/final.spef $(LANE)/final.v
 	@ls -l $(HANDOFF)
 
 .PHONY: handoff
+
+# BUMP SOURCES
+# The sign-off configuration reads the bump source points from a committed copy, so that a clean checkout can
+# run it; the rebuilt check holds the copy to the one the grid script writes.
+sdm_top-sources: $(TOP)/floorplan.odb
+	cp $(TOP)/power_sources.toml signoff/sdm_top.sources.toml
+
+.PHONY: sdm_top-sources

@@ -1,5 +1,6 @@
-# The bump sources are written by the power grid script at each floorplan, so they always match its M9 straps.
-include = ["signoff/sdm_top.limits.toml", "build/sdm_top/power_sources.toml"]
+# The bump sources are written by the power grid script at each floorplan; the rebuilt check below holds this
+# committed copy to that output, so it always matches the M9 straps.
+include = ["signoff/sdm_top.limits.toml", "signoff/sdm_top.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -9,6 +10,10 @@ lane = "build/sdm_lane"
 synth = "build/sdm_top/synth.v"
 def = "build/sdm_top/final.def"
 gds = "build/sdm_top/final.gds"
+
+[[rebuilt]]
+committed = "signoff/sdm_top.sources.toml"
+built = "build/sdm_top/power_sources.toml"
 
 [[macro]]
 name = "fakeram_256x128"

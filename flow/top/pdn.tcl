@@ -120,6 +120,7 @@ foreach net_name {VDD VSS} {
 }
 
 set toml [open $build_dir/power_sources.toml w]
+puts $toml "# Bump source points, written by flow/top/pdn.tcl and copied here by make sdm_top-sources."
 puts $toml "\[power\]"
 foreach net_name {VDD VSS} {
     set points {}
