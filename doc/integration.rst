@@ -7,8 +7,8 @@ interface specification (``doc/interface.rst``); this page covers what the block
 Outline and views
 -----------------
 
-The block is a rectangle of 103.302 x 520.830 um (53,803 um2) with 8 um channels, as R03 and R05 in ``runs/``
-record. Signals use M1 to M7, and M7 is also used over the lanes. The supply is on M7 to M9 and the M9 straps are
+The block is a rectangle of 102.06 x 515.43 um (52,605 um2) with 8 um channels between its partitions, as R07 in
+``runs/`` records. Signals use M1 to M7, and M7 is also used over the lanes. The supply is on M7 to M9 and the M9 straps are
 the supply pins. ``make handoff`` writes the views into ``build/handoff/``:
 
 .. list-table::

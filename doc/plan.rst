@@ -161,6 +161,12 @@ Budgets
   same from the lane's register to the pin. LLR outputs keep 464 ps, AHB 1.35 ns each way.
 * Crossings: every path between ``hclk`` and ``clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one
   ``clk`` period, with ``set_false_path -hold``.
+* Lane ports: the lane's own constraints take the top's budgets plus what the top spends before the lane pin. West
+  inputs and outputs get 578 + 40 = 618 ps outside the lane, where 40 ps covers the top's port buffer and the skew
+  between the top's and the lane's registers, which leaves 246 ps inside. The LLR outputs get 400 + 40 = 440 ps. The
+  north-edge inputs and outputs (table bus, scale, reset, error, scan) get half a period each side, because the top
+  needs about 330 ps to reach lane 3 from its registers (108 ps clock to output, 175 ps of repeated M7 over three
+  lanes, 40 ps of taps and skew).
 * Area (estimates before layout): about 3,600 flops a lane, 2,700 um2 of scan cells and 2,106 um2 of SRAM in 8,300 um2
   of core. The die is about 100 x 490 um.
 * Static IR drop: 2.5% per rail in total, 1.8% for the top and 0.7% for each lane, because the top carries every
@@ -179,3 +185,19 @@ Test and ECO provisions
 * ECO 1 (rounding to nearest in the LLR scaling) lands in lane stage 12. ECO 2 (decision valid dropped above a 12-bit
   threshold set over AHB) adds a register in the top, a field in the configuration command and a compare in lane
   stage 9, fed through ``spare_in``.
+
+Derived sizes
+-------------
+
+The first synthesis set the sizes (``runs/``, R01 and R06). At K = 8, the largest allowed, the lane has 15,767 cells
+and 3,798 registers, and the top 2,100 cells of its own. Both are below the plan's estimates, and no logic was added
+to reach a size.
+
+* Lane: 2,622 um2 of scan cells. At 46% of the core less the SRAMs and their 2.16 um halos, the core is 89.91 x
+  92.07 um and the die 92.07 x 96.39 um (8,875 um2). The label SRAM stands 37.98 um east of the coordinate SRAM's pin
+  edge.
+* Top: the lane die, two 4.99 um side margins and whole sites give a width of 102.06 um. Four lanes, four 8 um
+  channels, the 92 um strip and a 5 um south margin for the scan port buffers give a height of 515.43 um. The die is
+  102.06 x 515.43 um (52,605 um2). With channels of 12 um, the largest allowed, it would be 16 um taller.
+* Placed cells: 18,342 a lane and 5,853 in the top, 79,221 in all, with 10 SRAMs.
+

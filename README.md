@@ -6,20 +6,59 @@ constellation point to carrier recovery as a hard decision nine cycles later, an
 FEC. The lane partition is hardened once and placed four times. The top holds the AHB-Lite slave, the shadow tables
 that are copied into all lanes in one burst, and the noise estimator that sets the LLR scale.
 
-![Placed top with its four lanes](doc/images/sdm_top_placed.png)
+<img src="doc/images/sdm_top_routed.png" width="110" alt="Routed top: the strip with the shadow SRAMs at the north, then lanes 0 to 3">
 
 ## Status
 
-STATUS_TABLE
+The lane signs off (SIGNOFF PASS). The top signs off OPEN with one item: setup at SS is 15.0 ps short on
+`sym_valid`, the one pin that feeds all four lanes, in the hierarchical run that times the lanes by their Liberty
+views. Flat timing of the same layout meets it with 35.7 ps to spare. The design is therefore **not signed off**.
+The two functional ECOs have not been started. RTL is frozen at commit `eaeed4f`.
+
+Figures come from the runs named in the table, R06 (lane) and R07 (top), made on the scripts and RTL of commit
+`bcdb726`; `runs/` has a record of each.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +28.5 ps | R06, sign-off PASS |
+| Core clock, top (lanes by their views) | 888.9 ps | setup -15.0 ps on `sym_valid`, all else met | R07, sign-off OPEN |
+| Core clock, whole die flat | 888.9 ps | setup +28.6 ps (SS), hold +3.2 ps (FF) | R07, `make flat-timing` |
+| Hold at FF | 0 ps | lane +8.0 ps, top +8.5 ps | R06, R07 |
+| Fabric clock `hclk`, asynchronous | 2.5 ns | met (sign-off slack and crossings pass) | R07 |
+| Scan shift, both clocks | 10 ns | setup +4.2 ns flat, 52 chains shift clean | R07, `make scan-shift-top` |
+| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes at both levels | R06, R07 |
+| Port registers within 5% of the period of the mean | 44.4 ps | 10.8 ps, lanes 6.7 ps apart (flat) | R07, `make port-skew` |
+| Clock-pin slew at TT | 60 ps | lane 39.0 ps, top 39.3 ps | R06, R07 |
+| Lane utilization at the start | 46% | 45.9% | R06, `scripts/check_floorplan.py` |
+| Channels between partitions | 12 um | 8 um | R07 |
+| Routing layers | lane M6, top M7, power M8/M9 | as set, routing check passes | R06, R07 |
+| Static IR drop, lane share | 0.7% | 0.25% | R06 |
+| Static IR drop, top share | 1.8% | 1.25% (VDD) | R07 |
+| SLVT share | 35% | 5.7% lane, 7.1% whole die | R07, `make vt-share-final` |
+| Throughput | 4 symbols, 24 LLRs a cycle | 4, 24 | bench `test=workload` |
+| Decision latency, symbol pin to decision pin | 9 cycles | 9 | bench `test=workload` |
+| DRC, LVS | clean | clean at both levels | R06, R07 |
+| Placed cells, plan | about 98,000 | 79,221 (4 x 18,342 lane, 5,853 top) | R06, R07 |
+| SRAMs | 10 | 10 | |
+
+What is open:
+
+- `sym_valid` setup at the top, as above (`signoff/pending`).
+- The two ECOs (LLR rounding, decision threshold) and their sign-off: not started.
+- The cell counts are below the plan: K = 8 is the largest allowed, and the lane synthesizes to 15,767 cells and the
+  top to 2,100 (plan 22,000 and 10,000). Nothing was added to reach a size.
+- Own checks that stand in for what the sign-off command does not judge: flat timing, port-register skew, scan shift
+  through every chain, a four-state reset run and the SLVT share. They pass on the R06 and R07 layouts.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | structure, pipeline, floorplan, clocking, budgets |
+| [doc/plan.rst](doc/plan.rst) | structure, pipeline, floorplan, clocking, budgets and derived sizes |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, cycle behaviour, resets: the specification the testbench follows |
+| [doc/integration.rst](doc/integration.rst) | outline, views, pins, clocks and the supply model for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
-| [runs/](runs/) | run table and a record of each run that decided something |
+| [runs/index.rst](runs/index.rst) | run table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
 ## Building and testing
@@ -30,10 +69,11 @@ machine's sign-off command `signoff`, which judges every level. ASAP7 is read fr
 
 | Command | What it does |
 |---|---|
-| `make ci THREADS=8` | the test command: the sign-off function checks of both levels, the lane flow through placement with its checks, equivalence, the early sign-off of both levels and the floorplan check |
+| `make ci THREADS=8` | the test command: the sign-off function checks of both levels (bench, coverage, mutants), the four-state run, the lane flow through placement with its layout and floorplan checks, equivalence and scan shift of the placed lane, and the early sign-off of both levels |
 | `make synth` | synthesis of both levels |
-| `make sdm_lane-place`, `make sdm_top-place` | floorplan and placement of a level |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make sdm_lane-gds`, `make sdm_top-gds` | a level from synthesis to GDS |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
 | `make cases` | regenerates the test tables in `tests/cases/` from the model |
 
 `make` rebuilds a stage when the content of its inputs changes. `THREADS` sets the thread count (4 by default).
