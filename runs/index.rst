@@ -78,3 +78,20 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 2,877
      - ``r06_lane_trim.rst``
+   * - R07
+     - top
+     - sign-off, SIGNOFF OPEN (slack), flat timing passes
+     - -15.0 (``sym_valid``); flat +28.6
+     - -30.0
+     - +8.5; flat +3.2
+     - 0
+     - 0
+     - 768 (own cells)
+     - ``r07_top_closure.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``eaeed4f``, after R06 removed the lane's constant registers and the reset paths lost
+their test-mode bypass (``62340fd``). The die outline that 46% lane utilization and 8 um channels give is 102.06 x
+515.43 um (52,605 um2). With 12 um channels, the most the specification allows, it would be 102.06 x 531.4 um.
