@@ -82,7 +82,7 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - top
      - sign-off, SIGNOFF OPEN (slack), flat timing passes
      - -15.0 (``sym_valid``); flat +28.6
-     - -30.0
+     - -29.8
      - +8.5; flat +3.2
      - 0
      - 0
