@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``sdm_top``. The block's behaviour at its ports is specified in the
-interface specification (``doc/interface.rst``); this page covers what the block needs from its surroundings.
+These notes are for the chip team that places ``sdm_top``. The block's behaviour at its ports is given in the Interface
+specification. These notes cover what the block needs from its surroundings.
 
 Outline and views
 -----------------

@@ -4,9 +4,9 @@ Velveteen-SDM implementation plan
 Velveteen-SDM is a four-lane soft demapper for 64-point geometric-shaped constellations. Every core clock each lane
 takes one equalized symbol, returns the nearest constellation point to carrier recovery as a hard decision, and
 sends six 6-bit max-log LLRs to the FEC. The block is built in ASAP7 for 1.125 GHz (888.9 ps) and is closed at SS,
-0.63 V, 100 C with 5% OCV, with hold also checked at FF. The ports, registers and cycle behaviour are specified in the
-interface specification (``doc/interface.rst``); this document gives the structure, the floorplan, the clocking and
-the budgets behind it.
+0.63 V, 100 C with 5% OCV, with hold also checked at FF. The ports, registers and cycle behaviour are given in the
+Interface specification. This document gives the structure, the floorplan, the clocking and the budgets behind
+them.
 
 We harden the lane once and place it four times. The top holds the AHB-Lite slave, the shadow tables, the copy
 engine and the noise estimator.
