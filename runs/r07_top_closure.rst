@@ -189,3 +189,112 @@ Open and unchecked
   being repeated. The final figures come from the whole run above.
 * The two-row halo above the lanes and the denser M8 and M9 straps passed sign-off's DRC on its sample of windows
   only.
+
+Symbol valid repeaters
+----------------------
+
+The first tree tried put a BUFx4f beside each lane's ``sym_valid`` pin, fed from the port buffer over the same
+157 um trunk. Every lane pin then saw an edge of about 15 ps, but each of those buffers still took the slow edge
+at the end of the trunk, and its stage cost 66 to 70 ps with the wire. That is more than the sharp edge gained in
+the lane's setup, and the flow read -10.0 ps.
+
+The placement stage now builds a two-level tree. The BUFx24 at the pin drives about 105 um up and down on M7 to
+two BUFx12f repeaters, and each repeater drives the two lane pins on its side over about 52 um. Each repeater
+is placed in the west margin halfway between the two lane pins of its side, from the pin positions read in
+the database, then legalized and locked. The tree is kept from repair. Sign-off's extraction reads the long
+wires slower than the flow's, so the trials were also judged by ``--only slack,electrical,clocks``. Figures for
+the worst ``sym_valid`` end at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Flow (ps)
+     - Sign-off (ps)
+   * - BUFx24 straight to the four lane pins (R07)
+     - -6.1
+     - -15.0
+   * - BUFx4f beside every lane pin
+     - -10.0
+     - not run
+   * - BUFx12f beside the nearer lane pin of each side
+     - +10.2
+     - not run
+   * - The same with INVx11 at the port and as repeaters
+     - -7.1
+     - not run
+   * - BUFx12f at the port, BUFx16f beside the nearer lane pin
+     - +4.0
+     - -10.4
+   * - BUFx12f halfway between the port and the far lane pin
+     - +11.4
+     - +1.7
+   * - BUFx12f halfway between the two lane pins (kept)
+     - +11.8
+     - +6.5
+
+In the inverter run, repair put a BUFx6f in front of the port inverter, whose input is 6.3 fF. In the BUFx16f
+run the edge at lane 0 read 76 ps in sign-off against 50 ps in the flow. The kept tree gives edges of 26 to 31 ps
+at the four pins in the flow and 29 to 37 ps in sign-off.
+
+.. code-block:: text
+
+                                 0.5780    0.9407 v input external delay
+        2   43.1200    0.0323    0.0303    0.9794 v rebuffer285/Y (BUFx24_ASAP7_75t_SL)
+        2   18.0449    0.0243    0.0550    1.0345 v sym_valid_repeater_north/Y (BUFx12f_ASAP7_75t_SL)
+                       0.0291    0.0059    1.0403 v u_lane0/sym_valid (sdm_lane)
+                                 0.0383    1.0468   library setup time
+                                           0.0065   slack (MET)
+
+The whole sign-off of this layout passed, and the ``sym_valid`` row was taken out of ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 34 s
+   PASS  drc          3 of 3 items passed, 1096 s
+           note: the deck ran on 115 of the die's 572 windows; --seed draws others
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sdm_top: 30 passed; not applicable: frozen, antenna, faults, record
+   flat func SS: setup WNS 13.5 ps TNS 0.0 ps (0 endpoints), hold WNS 21.8 ps TNS 0.0 ps (0 endpoints): PASS
+   flat func FF: setup WNS 121.8 ps TNS 0.0 ps (0 endpoints), hold WNS 8.0 ps TNS 0.0 ps (0 endpoints): PASS
+   port skew func SS: hclk 7.1 ps of 125.0, clk 12.0 ps of 44.4, lanes 12.8 ps apart: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R07
+     - Repeaters
+   * - Setup, func SS, hierarchical (ps)
+     - -15.0 (2 ends, ``sym_valid``)
+     - +6.5 (``sym_valid`` into lane 0)
+   * - Hold, hierarchical, worst corner (ps)
+     - +8.5
+     - +8.0
+   * - Edge at the lane 0 and 3 pins, flow SS (ps)
+     - 120 and 122
+     - 26 and 30
+   * - Setup, func SS, flat (ps)
+     - +28.6, +35.7 from the top into a lane
+     - +13.5 (``sym_valid`` into lane 0)
+   * - Hold, func FF, flat (ps)
+     - +3.2
+     - +8.0
+   * - Lanes from the top's registers, SS (ps)
+     - -0.6 to +7.8
+     - +1.0 to +23.1
+
+The ``sym_valid`` input delay still counts from the register nearest the mean clock arrival, and sign-off's clock
+check and the port skew above pass. Hold on ``sym_valid`` is at least +60.4 ps at FF in the flow. Sign-off's hold
+reports list other ends as worst.
+
+Open and unchecked
+------------------
+
+* The hierarchical margin of 6.5 ps is thin. The lanes moved between -8.9 and +23.1 ps from the top's registers
+  between these runs with no change to the clock scripts, and about 10 ps of the 17 ps gained in sign-off over
+  the BUFx16f run came from the clock, not the tree. Another placement can lose it.
+* Flat timing lost 22 ps on ``sym_valid`` into the lanes. The repeater adds a stage that the lane's own netlist
+  repays less than its timing view does, so the sharp edge mainly serves the view.
+* Lanes 2 and 3 are clocked 17.9 and 23.1 ps after the top's registers. The route stage only delays early lanes.
+* The trials with "not run" were judged by the flow alone. DRC again ran on a sample of windows only.

@@ -21,16 +21,16 @@ sdm_top,bench_llrs_per_cycle,24
 sdm_top,bench_stream_end_ns,12133.1
 sdm_top,bench_stream_start_ns,9047.8
 sdm_top,bench_symbols_per_cycle,4
-sdm_top,cell_area_um2,767.754
+sdm_top,cell_area_um2,766.675
 sdm_top,core_area_um2,52050.2
 sdm_top,die_area_um2,52604.8
 sdm_top,excepted_endpoints,1082
 sdm_top,exceptions,15
-sdm_top,hold_slack_ns,0.008532
+sdm_top,hold_slack_ns,0.008004
 sdm_top,max_delays_ns,10.8889
 sdm_top,period_ns,0.888889
-sdm_top,power_mw,99.5314
-sdm_top,setup_slack_ns,-0.014979
+sdm_top,power_mw,99.5248
+sdm_top,setup_slack_ns,0.006492
 sdm_top,synth_cells,2100
 sdm_top,timed_endpoints,5913
-sdm_top,wire_length_um,168674
+sdm_top,wire_length_um,168475

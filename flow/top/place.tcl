@@ -140,13 +140,16 @@ puts "place: $port_buffers port buffers locked"
 # SYMBOL VALID
 # sym_valid feeds all four lanes, 157 um up and down from its pin, and the lane budget leaves the top 40 ps of
 # it. Timing-driven placement strings four buffers in series along it, with a detour through the channel below
-# the pin. They are taken out, the port buffer becomes a BUFx24 that drives the four lane pins straight, and the
-# net is kept from later repair. The lanes' setup on sym_valid grows with the edge at their pins, so the driver
-# is sized for the 50 to 70 fF of the whole tree.
-set valid_buffer [[lindex [[[$block findBTerm sym_valid] getNet] getITerms] 0] getInst]
+# the pin, so they are taken out. One M7 trunk from the port buffer to every lane pin leaves an edge of about
+# 120 ps at lanes 0 and 3, which the lanes' timing view charges to setup. The port buffer therefore drives one
+# repeater on each side, placed in the west margin halfway between the two lane pins of that side, so that each
+# lane pin sees a short stub and a sharp edge. The repeaters are placed from the lane pins found here, and the
+# tree is kept from repair.
+set valid_port [$block findBTerm sym_valid]
+set valid_buffer [[lindex [[$valid_port getNet] getITerms] 0] getInst]
 set valid_tree [[$valid_buffer findITerm Y] getNet]
 set lane_pins {}
-set repeaters {}
+set strung {}
 set nets [list $valid_tree]
 while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -159,25 +162,65 @@ while {[llength $nets]} {
         if {[[$inst getMaster] getName] eq "sdm_lane"} {
             lappend lane_pins $iterm
         } else {
-            lappend repeaters $inst
+            lappend strung $inst
             lappend nets [[$inst findITerm Y] getNet]
         }
     }
 }
-foreach repeater $repeaters {
-    set output [[$repeater findITerm Y] getNet]
-    odb::dbInst_destroy $repeater
+foreach inst $strung {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
-foreach iterm $lane_pins {
-    $iterm connect $valid_tree
-}
 replace_cell [get_cells [$valid_buffer getName]] BUFx24_ASAP7_75t_SL
+
+# Repeaters
+proc pin_y {term} {
+    set box [$term getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set port_y [pin_y $valid_port]
+set repeater_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set repeaters {}
+foreach side {north south} {
+    set pins {}
+    foreach iterm $lane_pins {
+        if {($side eq "north") == ([pin_y $iterm] > $port_y)} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set repeater [odb::dbInst_create $block $repeater_cell "sym_valid_repeater_$side"]
+    set branch [odb::dbNet_create $block "sym_valid_$side"]
+    [$repeater findITerm A] connect $valid_tree
+    [$repeater findITerm Y] connect $branch
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    set pin_ys [lsort -integer [lmap iterm $pins {pin_y $iterm}]]
+    set lane_x [[[[lindex $pins 0] getInst] getBBox] xMin]
+    set x [expr {$lane_x - [$repeater_cell getWidth] - 2 * [$repeater_cell getHeight]}]
+    set y [expr {([lindex $pin_ys 0] + [lindex $pin_ys end] - [$repeater_cell getHeight]) / 2}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+}
+detailed_placement
+foreach repeater $repeaters {
+    $repeater setPlacementStatus LOCKED
+    set_dont_touch [get_cells [$repeater getName]]
+    set_dont_touch [get_nets [[[$repeater findITerm Y] getNet] getName]]
+    set location [$repeater getLocation]
+    puts [format "place: %s at %.3f %.3f" [$repeater getName] [microns [lindex $location 0]] \
+        [microns [lindex $location 1]]]
+}
 set_dont_touch [get_nets [$valid_tree getName]]
 set_dont_touch [get_cells [$valid_buffer getName]]
-detailed_placement
 puts "place: sym_valid driven by [$valid_buffer getName] ([[$valid_buffer getMaster] getName]) to\
-    [llength $lane_pins] lane pins, [llength $repeaters] repeaters taken out"
+    [llength $repeaters] repeaters, [llength $strung] strung buffers taken out"
 
 # MARGINS
 # Beside the lanes the west and east margins hold only the port buffers. Repeaters of the buses then stand in
