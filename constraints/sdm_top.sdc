@@ -16,7 +16,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the driver out while the hand-off timing views are written (BLOCK_VIEWS set), because the views would
+# count its delay into every arc.
+if {![info exists ::env(BLOCK_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # WEST EDGE, CARRIER RECOVERY
