@@ -67,8 +67,8 @@ that last exercised it.
      - high
      - bumps modelled as source points on the M9 straps under each 16 um bump, each rail's bumps 50 um apart; the
        drop is split 1.8% top, 0.7% lane.
-     - the sign-off IR check: the lane reads 0.25% of its 0.7% (R04, passes); the top read 2.04% of its 1.8% in
-       R05, at the label SRAM in the strip's north-east corner (open, see ``runs/``)
+     - the sign-off IR check: the lane reads 0.25% of its 0.7% (R06) and the top 1.25% of its 1.8% (R08), after
+       R05 had read 2.04% at the label SRAM and the grid over the strip's SRAMs was made denser; both pass
    * - DR-9
      - A 9-bit subtract, a squarer and the symbol fan-out in one stage came to about 690 ps against 670.
      - medium

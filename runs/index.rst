@@ -88,6 +88,16 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 768 (own cells)
      - ``r07_top_closure.rst``
+   * - R08
+     - top
+     - sign-off, SIGNOFF PASS (recorded); flat timing and port skew pass
+     - +6.5; flat +13.5
+     - 0
+     - +8.0; flat +8.0
+     - 0
+     - 0
+     - 767 (own cells)
+     - ``r07_top_closure.rst``, section on the symbol valid repeaters
 
 RTL freeze
 ----------

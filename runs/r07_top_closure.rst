@@ -190,8 +190,10 @@ Open and unchecked
 * The two-row halo above the lanes and the denser M8 and M9 straps passed sign-off's DRC on its sample of windows
   only.
 
-Symbol valid repeaters
-----------------------
+Symbol valid repeaters (R08)
+----------------------------
+
+The whole run that closed the top after this change is R08 in the run table.
 
 The first tree tried put a BUFx4f beside each lane's ``sym_valid`` pin, fed from the port buffer over the same
 157 um trunk. Every lane pin then saw an edge of about 15 ps, but each of those buffers still took the slow edge

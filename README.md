@@ -10,45 +10,46 @@ that are copied into all lanes in one burst, and the noise estimator that sets t
 
 ## Status
 
-The lane signs off (SIGNOFF PASS). The top signs off OPEN with one item: setup at SS is 15.0 ps short on
-`sym_valid`, the one pin that feeds all four lanes, in the hierarchical run that times the lanes by their Liberty
-views. Flat timing of the same layout meets it with 35.7 ps to spare. The design is therefore **not signed off**.
-The two functional ECOs have not been started. RTL is frozen at commit `eaeed4f`.
+Both levels pass their whole sign-off runs: the lane in R06 and the top in R08, each SIGNOFF PASS, and the project's
+own checks (flat timing of the whole die, port-register skew, scan shift through all 52 chains, the four-state reset
+run, SLVT share, floorplan check) pass on those layouts. The single `make signoff` run from a clean checkout, which
+rebuilds every level and runs all of this in one go, has not been run yet, so the design is not yet declared signed
+off. The two functional ECOs have not been started. RTL is frozen at commit `eaeed4f`.
 
-Figures come from the runs named in the table, R06 (lane) and R07 (top), made on the scripts and RTL of commit
-`bcdb726`; `runs/` has a record of each.
+The figures come from R06 (lane, on commit `eaeed4f`) and R08 (top, on commit `7c3c455`). `runs/` has a record of
+each. Later commits changed documents and the hand-off views only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +28.5 ps | R06, sign-off PASS |
-| Core clock, top (lanes by their views) | 888.9 ps | setup -15.0 ps on `sym_valid`, all else met | R07, sign-off OPEN |
-| Core clock, whole die flat | 888.9 ps | setup +28.6 ps (SS), hold +3.2 ps (FF) | R07, `make flat-timing` |
-| Hold at FF | 0 ps | lane +8.0 ps, top +8.5 ps | R06, R07 |
-| Fabric clock `hclk`, asynchronous | 2.5 ns | met (sign-off slack and crossings pass) | R07 |
-| Scan shift, both clocks | 10 ns | setup +4.2 ns flat, 52 chains shift clean | R07, `make scan-shift-top` |
-| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes at both levels | R06, R07 |
-| Port registers within 5% of the period of the mean | 44.4 ps | 10.8 ps, lanes 6.7 ps apart (flat) | R07, `make port-skew` |
-| Clock-pin slew at TT | 60 ps | lane 39.0 ps, top 39.3 ps | R06, R07 |
+| Core clock, top (lanes by their views) | 888.9 ps | setup +6.5 ps (`sym_valid` into lane 0) | R08, sign-off PASS |
+| Core clock, whole die flat | 888.9 ps | setup +13.5 ps (SS), hold +8.0 ps (FF) | R08, `make flat-timing` |
+| Hold at FF | 0 ps | lane +8.0 ps, top +8.0 ps | R06, R08 |
+| Fabric clock `hclk`, asynchronous | 2.5 ns | met; crossings check passes | R08 |
+| Scan shift, both clocks | 10 ns | setup +4.2 ns flat; 52 chains, 15,941 flops shift clean | R08, `make scan-shift-top` |
+| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes at both levels | R06, R08 |
+| Port registers from the mean arrival | 44.4 ps | 12.0 ps, lanes 12.8 ps apart (flat, SS) | R08, `make port-skew` |
+| Clock-pin slew at TT | 60 ps | lane 39.0 ps, top 39.3 ps | R06, R08 |
 | Lane utilization at the start | 46% | 45.9% | R06, `scripts/check_floorplan.py` |
-| Channels between partitions | 12 um | 8 um | R07 |
-| Routing layers | lane M6, top M7, power M8/M9 | as set, routing check passes | R06, R07 |
+| Channels between partitions | 12 um | 8 um | R08 |
+| Routing layers | lane M6, top M7, power M8/M9 | as set; routing check passes | R06, R08 |
 | Static IR drop, lane share | 0.7% | 0.25% | R06 |
-| Static IR drop, top share | 1.8% | 1.25% (VDD) | R07 |
-| SLVT share | 35% | 5.7% lane, 7.1% whole die | R07, `make vt-share-final` |
+| Static IR drop, top share | 1.8% | 1.25% (VDD) | R08 |
+| SLVT share | 35% | 5.7% lane, 7.0% whole die | R08, `make vt-share-final` |
 | Throughput | 4 symbols, 24 LLRs a cycle | 4, 24 | bench `test=workload` |
 | Decision latency, symbol pin to decision pin | 9 cycles | 9 | bench `test=workload` |
-| DRC, LVS | clean | clean at both levels | R06, R07 |
-| Placed cells, plan | about 98,000 | 79,221 (4 x 18,342 lane, 5,853 top) | R06, R07 |
+| DRC, LVS | clean | clean at both levels | R06, R08 |
+| Placed cells, plan | about 98,000 | 79,194 (4 x 18,342 lane, 5,826 top) | R06, R08 |
 | SRAMs | 10 | 10 | |
 
 What is open:
 
-- `sym_valid` setup at the top, as above (`signoff/pending`).
-- The two ECOs (LLR rounding, decision threshold) and their sign-off: not started.
-- The cell counts are below the plan: K = 8 is the largest allowed, and the lane synthesizes to 15,767 cells and the
+- The end-to-end `make signoff` from a clean checkout.
+- The two ECOs (LLR rounding, decision threshold) and their sign-off.
+- Thin margins: `sym_valid` has 6.5 ps of setup at the top, and between placements it moved by about 20 ps. The
+  lanes' hold at FF is 8 ps. Sign-off's DRC samples windows of the die (115 of 572 in R08) rather than all of it.
+- The cell counts are below the plan. K = 8 is the largest allowed, and the lane synthesizes to 15,767 cells and the
   top to 2,100 (plan 22,000 and 10,000). Nothing was added to reach a size.
-- Own checks that stand in for what the sign-off command does not judge: flat timing, port-register skew, scan shift
-  through every chain, a four-state reset run and the SLVT share. They pass on the R06 and R07 layouts.
 
 ## Documents
 
