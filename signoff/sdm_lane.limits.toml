@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 92.07 x 96.39 um, from 46% starting utilization of the core less the SRAMs and halos
+[[goal]]
+figure = "die_area_um2"
+max = 8880

@@ -134,3 +134,8 @@ min = 24
 [[goal]]
 figure = "bench_decision_latency"
 max = 9
+
+# Outline at RTL freeze: 102.06 x 515.43 um, four lanes at 46% starting utilization, 8 um channels, the top strip
+[[goal]]
+figure = "die_area_um2"
+max = 52610
