@@ -115,7 +115,7 @@ $(LANE)/2_place.odb: $(BUILD)/stamps/sdm_lane.2_place
 	$(LANE_RUN) -log $(LANE)/2_place.log flow/lane/place.tcl
 
 $(eval $(call stamp_rule,sdm_lane.abstract,flow/lane/abstract.tcl flow/common.tcl $(LANE)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/sdm_lane_ss.lib: $(BUILD)/stamps/sdm_lane.abstract
+$(LANE)/sdm_lane_ss.lib $(LANE)/sdm_lane.lef &: $(BUILD)/stamps/sdm_lane.abstract
 	CORNER=SS $(LANE_RUN) -log $(LANE)/abstract_ss.log flow/lane/abstract.tcl
 
 sdm_lane-floorplan: $(LANE)/1_floorplan.odb
