@@ -543,6 +543,51 @@ vt-share-final:
     signoff-vt-share-final signoff-floorplan-lane signoff-floorplan-top flat-timing $(addprefix flat-,$(FLAT_SESSIONS)) \
     port-skew vt-share-final
 
+# ENGINEERING CHANGES
+# The base revision stays as committed, so that make rebuilds its database. Each change's sources are a copy of
+# the base sources with the patches of eco/ applied in order, under build/REVISION/src, whose design files name
+# that copy. ECO 2 applies on top of ECO 1.
+ECO_SOURCES = rtl tb model tests design.json designs
+ECO_BASE_FILES = design.json $(sort $(shell find rtl tb model tests designs -type f))
+ECO1 := $(BUILD)/eco1
+ECO2 := $(BUILD)/eco2
+ECO1_PATCHES = $(sort $(wildcard eco/eco1_*.patch))
+ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
+
+$(eval $(call stamp_rule,eco1.sources,$(ECO_BASE_FILES) $(ECO1_PATCHES) scripts/eco_sources.py,))
+$(ECO1)/src/design.json: $(BUILD)/stamps/eco1.sources
+	$(PYTHON) scripts/eco_sources.py --out $(ECO1)/src $(addprefix --patch ,$(ECO1_PATCHES)) $(ECO_SOURCES)
+
+$(eval $(call stamp_rule,eco2.sources,$(ECO_BASE_FILES) $(ECO2_PATCHES) scripts/eco_sources.py,))
+$(ECO2)/src/design.json: $(BUILD)/stamps/eco2.sources
+	$(PYTHON) scripts/eco_sources.py --out $(ECO2)/src $(addprefix --patch ,$(ECO2_PATCHES)) $(ECO_SOURCES)
+
+eco1-sources: $(ECO1)/src/design.json
+eco2-sources: $(ECO2)/src/design.json
+
+# Synthesis of each revision's RTL, with the base's constraints and settings. Its netlist is the reference that
+# the change is copied from and proved against.
+$(ECO1)/sdm_lane/synth.v: private BUILD := $(ECO1)
+$(ECO1)/sdm_lane/synth.v: $(ECO1)/src/design.json constraints/sdm_lane.sdc tools/synth.tcl
+	$(call synthesize,sdm_lane,$(addprefix $(ECO1)/src/,$(LANE_RTL)),constraints/sdm_lane.sdc,rst_n,,)
+
+$(ECO2)/sdm_lane/synth.v: private BUILD := $(ECO2)
+$(ECO2)/sdm_lane/synth.v: $(ECO2)/src/design.json constraints/sdm_lane.sdc tools/synth.tcl
+	$(call synthesize,sdm_lane,$(addprefix $(ECO2)/src/,$(LANE_RTL)),constraints/sdm_lane.sdc,rst_n,,)
+
+# The top's RTL is the base's in ECO 1, and its synthesis is repeated only so that each revision names its own.
+$(ECO1)/sdm_top/synth.v: private BUILD := $(ECO1)
+$(ECO1)/sdm_top/synth.v: $(ECO1)/src/design.json constraints/sdm_top.sdc tools/synth.tcl
+	$(call synthesize,sdm_top,$(addprefix $(ECO1)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
+
+$(ECO2)/sdm_top/synth.v: private BUILD := $(ECO2)
+$(ECO2)/sdm_top/synth.v: $(ECO2)/src/design.json constraints/sdm_top.sdc tools/synth.tcl
+	$(call synthesize,sdm_top,$(addprefix $(ECO2)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
+
+eco-synth: $(ECO1)/sdm_lane/synth.v $(ECO1)/sdm_top/synth.v $(ECO2)/sdm_lane/synth.v $(ECO2)/sdm_top/synth.v
+
+.PHONY: eco1-sources eco2-sources eco-synth
+
 # HAND-OFF
 # The views that chip integration takes: GDS, abstract, a timing view per corner (each in a session of its own),
 # the netlists, the sign-off extraction's parasitics and the constraints of each mode.
