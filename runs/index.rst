@@ -98,6 +98,16 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 767 (own cells)
      - ``r07_top_closure.rst``, section on the symbol valid repeaters
+   * - R09
+     - both
+     - ``make signoff`` from a clean checkout at ``92ed496``: SIGNOFF PASS at both levels, own checks pass
+     - +28.5 (lane), +6.5 (top); flat +13.5
+     - 0
+     - +8.0 (lane, top, flat)
+     - 0
+     - 0
+     - 2,877 (lane), 767 (top's own cells)
+     - ``r09_base_signoff.rst``
 
 RTL freeze
 ----------
