@@ -10,14 +10,14 @@ that are copied into all lanes in one burst, and the noise estimator that sets t
 
 ## Status
 
-Both levels pass their whole sign-off runs: the lane in R06 and the top in R08, each SIGNOFF PASS, and the project's
-own checks (flat timing of the whole die, port-register skew, scan shift through all 52 chains, the four-state reset
-run, SLVT share, floorplan check) pass on those layouts. The single `make signoff` run from a clean checkout, which
-rebuilds every level and runs all of this in one go, has not been run yet, so the design is not yet declared signed
-off. The two functional ECOs have not been started. RTL is frozen at commit `eaeed4f`.
+The base revision is signed off at commit `92ed496`: one `make signoff` from a clean checkout rebuilt both levels
+to GDS, gave SIGNOFF PASS at the lane and at the top, and the project's own checks (flat timing of the whole die,
+port-register skew, scan shift through all 52 chains, the four-state reset run, SLVT share, floorplan check)
+passed on those layouts (R09, 33.5 minutes). Its figures equal those of R06 (lane) and R08 (top). RTL is frozen at
+commit `eaeed4f`.
 
-The figures come from R06 (lane, on commit `eaeed4f`) and R08 (top, on commit `7c3c455`). `runs/` has a record of
-each. Later commits changed documents and the hand-off views only.
+The two functional ECOs (LLR rounding, decision threshold) are specified and their RTL patches are in `eco/`. Their
+layout stages, sign-off and hand-off are not finished, so release 1.0 is not yet made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
