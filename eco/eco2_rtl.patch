@@ -16,16 +16,15 @@
  
      typedef enum logic [2:0] {
          IDLE,
-@@ -85,7 +87,7 @@
-         write_command = 1'b0;
-         decoded_code = COMMAND_SNAPSHOT;
-         case (word)
--            10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h008: storage = 1'b1;
-+            10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h008, 10'h00A: storage = 1'b1;
-             10'h006: begin
+@@ -98,6 +100,7 @@
                  write_command = 1'b1;
-                 decoded_code = COMMAND_COMMIT;
-@@ -106,7 +108,7 @@
+                 decoded_code = COMMAND_LOAD;
+             end
++            10'h00A: mapped = 1'b1;                 // THRESHOLD, write-only
+             10'h00C, 10'h00D, 10'h00E: read_only = 1'b1;
+             default: mapped = 1'b0;
+         endcase
+@@ -106,7 +109,7 @@
      assign access_error = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || (hwrite && read_only);
      assign starts_command = hwrite ? write_command : word == 10'h00C;
  
@@ -34,30 +33,13 @@
  
      // Write-only registers read as zero
      always_comb begin
-@@ -118,6 +120,7 @@
-             10'h004: stored_word = stage_label[31:0];
-             10'h005: stored_word = stage_label[63:32];
-             10'h008: stored_word = {15'd0, config_enable, 4'd0, config_scale};
-+            10'h00A: stored_word = {20'd0, threshold};
-             10'h00D: stored_word = {noise[17], 14'd0, noise[16:0]};
-             10'h00E: stored_word = {30'd0, command_busy, core_in_reset};
-             default: stored_word = 32'd0;
-@@ -129,7 +132,7 @@
-     always_comb begin
-         read_word = stored_word;
-         if (write_pending && storage && word_index == write_index) begin
--            read_word = word[3] ? {15'd0, hwdata[16], 4'd0, hwdata[11:0]} : hwdata;
-+            read_word = !word[3] ? hwdata : word[1] ? {20'd0, hwdata[11:0]} : {15'd0, hwdata[16], 4'd0, hwdata[11:0]};
-         end
-     end
- 
 @@ -268,6 +271,17 @@
          config_enable <= hwdata[16];
      end
  
 +    // DECISION THRESHOLD
-+    // LOAD takes it into the lanes with CONFIG. hresetn leaves it alone, because LOAD may be reading it. The core's
-+    // reset, as seen on hclk, sets 4095, which drops no decision, and no command can run then.
++    // Write-only: LOAD takes it into the lanes with CONFIG. hresetn leaves it alone, because LOAD may be reading
++    // it. The core's reset, as seen on hclk, sets 4095, which drops no decision, and no command can run then.
 +    always_ff @(posedge hclk) begin
 +        if (core_in_reset) begin
 +            threshold <= 12'hFFF;
