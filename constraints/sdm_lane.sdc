@@ -25,9 +25,14 @@ set_load 5 [all_outputs]
 # The top's 578 ps plus 40 ps for its port buffer and the skew between the top's and the lane's registers.
 set core [at_mean_arrival clk]
 set west_delay 618
-set west_inputs [get_ports {sym_valid sym_i[*] sym_q[*]}]
+set west_inputs [get_ports {sym_i[*] sym_q[*]}]
 set_input_delay {*}$core -max $west_delay $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
+
+# sym_valid reaches all four lanes from one pin through the top's repeater tree, which takes up to 110 ps at SS
+# and at least 30 ps at every corner. The lane is budgeted with both, so that hold repair leaves its path unpadded.
+set_input_delay {*}$core -max 688 [get_ports sym_valid]
+set_input_delay {*}$core -min 30 [get_ports sym_valid]
 set west_outputs [get_ports {dec_valid dec_i[*] dec_q[*]}]
 set_output_delay {*}$core -max $west_delay $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs

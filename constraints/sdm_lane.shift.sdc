@@ -26,5 +26,7 @@ set core [at_mean_arrival clk]
 set port_delay [expr {0.5 * $clk_period}]
 set_input_delay {*}$core -max $port_delay [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+# sym_valid comes through the top's repeater tree in this mode too, so it keeps the functional minimum.
+set_input_delay {*}$core -min 30 [get_ports sym_valid]
 set_output_delay {*}$core -max $port_delay [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -19,26 +19,27 @@ Levels and units
 
    * - Level
      - Instances
-     - Own cells (plan)
+     - Own cells (synthesis)
      - SRAMs
      - Units
    * - ``sdm_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 22,000
+     - 15,767
      - ``fakeram_256x128`` (coordinates), ``fakeram_256x64`` (labels)
      - ``sdm_lane_front``, ``sdm_distance`` (x K), ``sdm_min_tree`` (x 12), ``sdm_nearest``, ``sdm_llr`` (x 6)
    * - ``sdm_top``
      - 1
-     - 10,000
+     - 2,106
      - ``fakeram_256x128``, ``fakeram_256x64`` (shadow copies)
      - ``sdm_ahb_slave``, ``sdm_host_cdc``, ``sdm_table_store``, ``sdm_noise_est``
 
 The wrappers ``sdm_sram_coord``, ``sdm_sram_label``, ``sdm_sync``, ``sdm_reset_sync`` and ``sdm_clock_gate`` are
-shared. The plan totals 98,000 placed cells and 10 SRAMs.
+shared. The design has 79,200 placed cells and 10 SRAMs (Derived sizes below). The requirements estimate about
+98,000, and our first plan took 22,000 a lane and 10,000 in the top from that estimate.
 
 K, the number of candidates per region, is a parameter of ``sdm_lane`` with default 8 and a range of 6 to 8. The SRAM
-words stay 128 and 64 bits for every K. K is set once after the first synthesis, to bring the lane nearest to 22,000
-cells, and the top instantiates the lane without an override.
+words stay 128 and 64 bits for every K. K was set after the first synthesis, to bring the lane nearest to the
+estimate, which put it at 8, the top of its range. The top instantiates the lane without an override.
 
 Lane pipeline
 -------------
@@ -162,18 +163,29 @@ Budgets
 * Crossings: every path between ``hclk`` and ``clk`` is bounded by ``set_max_delay -ignore_clock_latency`` of one
   ``clk`` period, with ``set_false_path -hold``.
 * Lane ports: the lane's own constraints take the top's budgets plus what the top spends before the lane pin. West
-  inputs and outputs get 578 + 40 = 618 ps outside the lane, where 40 ps covers the top's port buffer and the skew
-  between the top's and the lane's registers, which leaves 246 ps inside. The LLR outputs get 400 + 40 = 440 ps. The
-  north-edge inputs and outputs (table bus, scale, reset, error, scan) get half a period each side, because the top
-  needs about 330 ps to reach lane 3 from its registers (108 ps clock to output, 175 ps of repeated M7 over three
-  lanes, 40 ps of taps and skew).
+  inputs and outputs other than ``sym_valid`` get 578 + 40 = 618 ps outside the lane, where 40 ps covers the top's
+  port buffer and the skew between the top's and the lane's registers, which leaves 246 ps inside. The LLR outputs
+  get 400 + 40 = 440 ps. The north-edge inputs and outputs (table bus, scale, reset, error, scan) get half a period
+  each side, because the top needs about 330 ps to reach lane 3 from its registers (108 ps clock to output, 175 ps
+  of repeated M7 over three lanes, 40 ps of taps and skew).
+* Symbol valid: ``sym_valid`` reaches all four lanes from one pin, through the top's port buffer and one repeater
+  for each pair of lanes, 157 um up to lane 0 and down to lane 3. In R08 that took 99.6 ps at SS in sign-off from
+  the budget point to the lane 0 pin, and the route stage leaves a lane up to about 10 ps before the top's
+  registers. The lane therefore takes ``sym_valid`` at 578 + 110 = 688 ps, which leaves 176 ps inside for its port
+  buffer and the reset gate in front of the stage 1 register. That register hangs on the ungated branch of the
+  lane's tree, which arrives about 37 ps before the lane's mean at SS and 15 ps after it at FF.
+* The same tree delivers ``sym_valid`` at least 30 ps after the registers of every lane at every corner (R08, lane 3
+  at TT), so the lane's minimum input delay on it is 30 ps in both modes. With 0, hold repair in the lane pads the
+  path with a buffer that costs 26 ps of setup at SS.
 * Area (estimates before layout): about 3,600 flops a lane, 2,700 um2 of scan cells and 2,106 um2 of SRAM in 8,300 um2
   of core. The die is about 100 x 490 um.
 * Static IR drop: 2.5% per rail in total, 1.8% for the top and 0.7% for each lane, because the top carries every
   lane's current from the bumps. The SRAMs count 6 mW (256x128) and 4 mW (256x64). The supply comes from 16 um
   flip-chip bumps, each rail's bumps 50 um apart, modelled as source points on the M9 straps under each bump.
 * SLVT: at most 35% of cells.
-* ECO: fewer than 2% of each partition's instances added or moved (about 440 in a lane, 200 in the top).
+* ECO: fewer than 2% of each partition's instances added or moved. An instance is every cell of the routed database
+  except fill, decap and tap cells, which carry no logic. The signed-off layouts have 18,342 in a lane and 5,826 in
+  the top (R06, R08), so each ECO may add or move 366 cells in the lane and 116 in the top.
 
 Test and ECO provisions
 -----------------------
@@ -183,15 +195,68 @@ Test and ECO provisions
   52 to ``scan_in`` and ``scan_out`` on the south edge. No chain ends on a synchronizer's first stage.
 * Clock gates come from ``sdm_clock_gate``, with the test enable on ``scan_en``.
 * ECO 1 (rounding to nearest in the LLR scaling) lands in lane stage 12. ECO 2 (decision valid dropped above a 12-bit
-  threshold set over AHB) adds a register in the top, a field in the configuration command and a compare in lane
-  stage 9, fed through ``spare_in``.
+  threshold set over AHB) adds a host register in the top, which ``LOAD`` takes into the lanes, and a compare in
+  lane stage 9, fed through ``spare_in``. Engineering changes below gives their design.
 
 Derived sizes
 -------------
 
 The first synthesis set the sizes (``runs/``, R01 and R06). At K = 8, the largest allowed, the lane has 15,767 cells
-and 3,798 registers, and the top 2,100 cells of its own. Both are below the plan's estimates, and no logic was added
-to reach a size.
+and 3,798 registers, and the top 2,106 cells of its own. With every unit at full function these measured sizes are
+the plan. Nothing was added to reach the estimate, and nothing was cut.
+
+The units, each synthesized alone with the same settings (the flat netlists are 1.5 to 10% smaller, because
+synthesis shares logic across unit boundaries there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Instances
+   * - ``sdm_min_tree``
+     - 581
+     - 126
+     - 12 a lane
+   * - ``sdm_distance``
+     - 549
+     - 123
+     - 8 a lane
+   * - ``sdm_llr``
+     - 725
+     - 95
+     - 6 a lane
+   * - ``sdm_nearest``
+     - 878
+     - 238
+     - 1 a lane
+   * - ``sdm_lane_front``
+     - 875
+     - 435
+     - 1 a lane
+   * - ``sdm_ahb_slave``
+     - 861
+     - 274
+     - top
+   * - ``sdm_noise_est``
+     - 651
+     - 212
+     - top
+   * - ``sdm_table_store``
+     - 483
+     - 215
+     - top
+   * - ``sdm_host_cdc``
+     - 140
+     - 44
+     - top
+
+The top came out at a fifth of the estimate, for three reasons. The noise estimator divides serially, one quotient
+bit a cycle, because a new scale is needed only once per window of 1,024 decisions, so it has no array divider.
+The table store reads the shadow SRAMs straight onto the lane bus during a copy, with no staging buffer. The host
+registers are a few words wide. The lane came out at about three quarters of the estimate, most of it in the twelve
+minimum trees and the eight distance units, which K = 8 already sizes to their largest.
 
 * Lane: 2,622 um2 of scan cells. At 46% of the core less the SRAMs and their 2.16 um halos, the core is 89.91 x
   92.07 um and the die 92.07 x 96.39 um (8,875 um2). The label SRAM stands 37.98 um east of the coordinate SRAM's pin
@@ -199,5 +264,59 @@ to reach a size.
 * Top: the lane die, two 4.99 um side margins and whole sites give a width of 102.06 um. Four lanes, four 8 um
   channels, the 92 um strip and a 5 um south margin for the scan port buffers give a height of 515.43 um. The die is
   102.06 x 515.43 um (52,605 um2). With channels of 12 um, the largest allowed, it would be 16 um taller.
-* Placed cells: 18,342 a lane and 5,853 in the top, 79,221 in all, with 10 SRAMs.
+* Placed cells: 18,342 a lane and 5,826 in the top, 79,194 in all, with 10 SRAMs (R06, R08).
 
+
+Engineering changes
+-------------------
+
+Two functional changes follow the RTL freeze. Each is a script on a routed database, proved equivalent to the
+patched RTL and signed off again. The frozen base keeps its RTL and scripts, so that ``make`` rebuilds it, and
+``eco/`` holds the patches that ``make`` applies to a copy of the sources. The Interface specification gives
+what each change does at the ports and registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Start database
+     - Lane
+     - Top
+   * - base
+     - none
+     - as frozen
+     - as frozen
+   * - ECO 1
+     - the base's routed lane and top
+     - LLR rounding
+     - unchanged cells, ECO 1 lane views
+   * - ECO 2
+     - ECO 1's routed lane and top
+     - threshold register and stage 9 compare
+     - ``THRESHOLD`` register, load strobe, clear
+
+ECO 1 rounds the scaled LLR to nearest. The multiplier's correction row already carries a constant that replaces
+the rows' sign extension, and it now also carries 2^11, half of the last product bit that is kept. The product
+that leaves the multiplier at stage 11 is therefore rounded, and the saturation at stage 12 follows the rounding.
+Rounding after the multiplier, with product bit 11 carried to stage 12 and an incrementer ahead of the
+saturation, would have replaced the saturation logic of all six LLRs, which the review counted at 425 cells
+against the lane's 366.
+
+ECO 2 drops a decision whose nearest distance exceeds a threshold that the host programs. The compare sits in
+lane stage 9, on the valid path, whose reserve the lane's ECO record measures on the routed base. The lane takes the
+threshold, a load strobe and a clear on ``spare_in``:
+
+* ``spare_in[11:0]`` come straight from the host register ``u_ahb.threshold``. They hold still from ``LOAD``'s
+  request to its acknowledge, and the lanes take them only on the strobe, as the core takes ``CONFIG``.
+* ``spare_in[12]`` is ``run_load`` registered on ``clk`` in the top, so every lane loads one edge after the core
+  accepts ``LOAD``.
+* ``spare_in[13]`` is the hclk domain's synchronized ``hresetn``, taken through a second synchronizer onto
+  ``clk``. It holds every lane at 4095 while the host bus is in reset.
+
+The host register is not cleared by ``hresetn``, because ``LOAD`` may be reading it (SR-2). It is set to 4095
+while the core is in reset as seen on ``hclk``, when no command can run.
+
+Budgets for each change: added plus moved cells under 2% of the partition's instances (366 in the lane and 116
+in the top), counted against the change's own start database. New flops join existing clock leaf nets and scan
+chains. The clock tree, the existing placement, the pins and the outline stay as they are, and each change's
+sign-off configuration lists what moved under its ``[frozen]`` table.

@@ -29,6 +29,16 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "sym_valid"
+modes = ["func"]
+input_ns = [0.030, 0.688]
+
+[[timing.port]]
+name = "sym_valid"
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+
+[[timing.port]]
 name = "sym_*"
 modes = ["func"]
 input_ns = [0.0, 0.618]

@@ -138,7 +138,7 @@ foreach port [$block getBTerms] {
 puts "place: $port_buffers port buffers locked"
 
 # SYMBOL VALID
-# sym_valid feeds all four lanes, 157 um up and down from its pin, and the lane budget leaves the top 40 ps of
+# sym_valid feeds all four lanes, 157 um up and down from its pin, and the lane budget leaves the top 110 ps of
 # it. Timing-driven placement strings four buffers in series along it, with a detour through the channel below
 # the pin, so they are taken out. One M7 trunk from the port buffer to every lane pin leaves an edge of about
 # 120 ps at lanes 0 and 3, which the lanes' timing view charges to setup. The port buffer therefore drives one
