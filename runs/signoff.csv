@@ -4,33 +4,33 @@ sdm_lane,bench_llrs_per_cycle,24
 sdm_lane,bench_stream_end_ns,12133.1
 sdm_lane,bench_stream_start_ns,9047.8
 sdm_lane,bench_symbols_per_cycle,4
-sdm_lane,cell_area_um2,2876.88
+sdm_lane,cell_area_um2,2903.24
 sdm_lane,core_area_um2,8278.01
 sdm_lane,die_area_um2,8874.63
 sdm_lane,excepted_endpoints,0
 sdm_lane,exceptions,2
-sdm_lane,hold_slack_ns,0.007973
+sdm_lane,hold_slack_ns,0.00783
 sdm_lane,period_ns,0.888889
-sdm_lane,power_mw,20.5683
-sdm_lane,setup_slack_ns,0.028518
-sdm_lane,synth_cells,15765
+sdm_lane,power_mw,20.5277
+sdm_lane,setup_slack_ns,0.026535
+sdm_lane,synth_cells,15759
 sdm_lane,timed_endpoints,15796
-sdm_lane,wire_length_um,88188.5
+sdm_lane,wire_length_um,87803
 sdm_top,bench_decision_latency,9
 sdm_top,bench_llrs_per_cycle,24
 sdm_top,bench_stream_end_ns,12133.1
 sdm_top,bench_stream_start_ns,9047.8
 sdm_top,bench_symbols_per_cycle,4
-sdm_top,cell_area_um2,766.675
+sdm_top,cell_area_um2,775.831
 sdm_top,core_area_um2,52050.2
 sdm_top,die_area_um2,52604.8
 sdm_top,excepted_endpoints,1082
 sdm_top,exceptions,15
-sdm_top,hold_slack_ns,0.008004
+sdm_top,hold_slack_ns,0.00806
 sdm_top,max_delays_ns,10.8889
 sdm_top,period_ns,0.888889
-sdm_top,power_mw,99.5248
-sdm_top,setup_slack_ns,0.006492
+sdm_top,power_mw,99.4079
+sdm_top,setup_slack_ns,0.033114
 sdm_top,synth_cells,2100
 sdm_top,timed_endpoints,5913
-sdm_top,wire_length_um,168475
+sdm_top,wire_length_um,171643
