@@ -144,8 +144,9 @@ The lane partition ``sdm_lane`` has ``clk``, ``rst_n``, ``sym_valid``, ``sym_i[7
 ``dec_valid``, ``dec_i[7:0]``, ``dec_q[7:0]``, ``llr_valid``, ``llr[35:0]``, ``tbl_we``, ``tbl_addr[7:0]``,
 ``tbl_coord[127:0]``, ``tbl_label[63:0]``, ``tbl_busy``, ``scale[11:0]``, ``err_valid``, ``err_dist[16:0]``,
 ``spare_in[15:0]``, ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``. Every lane input and output is
-registered inside the lane. ``spare_in`` is read by nothing and is tied low at the top. Top scan chains 12k to
-12k+11 are lane k's chains 0 to 11; chains 48 to 50 are the top's ``clk`` chains and chain 51 its ``hclk`` chain.
+registered inside the lane. In the base revision and ECO 1, ``spare_in`` is read by nothing and is tied low at the
+top. Top scan chains 12k to 12k+11 are lane k's chains 0 to 11; chains 48 to 50 are the top's ``clk`` chains and
+chain 51 its ``hclk`` chain.
 
 Demapping
 ---------
@@ -161,9 +162,9 @@ Each lane works alone on its own symbol ``(I, Q)``.
   decision and its distance the error that goes to the noise estimator.
 * Trees: for bit b in 0 to 5 and h in 0 and 1, ``m(b,h)`` is the minimum of ``d_k`` over valid candidates with
   ``label_k[b] == h``, or empty where there is none.
-* LLR: ``llr_b = sat((m(b,1) - m(b,0)) * scale >> 12)``. The shift is arithmetic, so the result is truncated
-  toward minus infinity, and ``sat`` limits it to -31 to +31. An empty ``m(b,1)`` gives +31, an empty
-  ``m(b,0)`` gives -31. A positive LLR means bit b is more likely 0.
+* LLR: ``llr_b = sat((m(b,1) - m(b,0)) * scale >> 12)``. In the base revision the shift is arithmetic, so the
+  result is truncated toward minus infinity, and ``sat`` limits it to -31 to +31. An empty ``m(b,1)`` gives +31,
+  an empty ``m(b,0)`` gives -31. A positive LLR means bit b is more likely 0.
 * A region with no valid candidate gives ``dec_valid`` low, ``dec_i`` and ``dec_q`` zero and all six LLRs zero,
   with ``llr_valid`` high.
 
@@ -287,9 +288,9 @@ A command (a write to ``COMMIT``, ``COPY`` or ``LOAD``, or a read of ``STATUS``)
 request and acknowledge. Its transfer is held with ``hreadyout`` low until the core has acknowledged it, then
 ends OKAY (a ``STATUS`` read returns the snapshot). One command is in flight at a time.
 
-* A write to any register at 0x000 to 0x024, or a new command, while a command is in flight (until the core's
-  acknowledge has fallen again) is held with ``hreadyout`` low until then. The staging registers therefore never
-  change while the core may read them.
+* A write to any register at 0x000 to 0x024 (0x000 to 0x028 in revision ECO 2), or a new command, while a
+  command is in flight (until the core's acknowledge has fallen again) is held with ``hreadyout`` low until then.
+  The staging registers therefore never change while the core may read them.
 * The core runs ``COMMIT`` and ``COPY`` only when no copy is reading the shadow tables. While a copy runs, such a
   command is held until the copy has made its last shadow read, then runs. A second ``COPY`` thus starts a
   second burst after the first one's reads, and a ``COMMIT`` during a copy lands after it, so both complete. A held
@@ -326,10 +327,11 @@ Only control state is reset. Data registers keep their values.
      - a transfer whose address phase is sampled at h is accepted
    * - only ``hresetn``
      - the core keeps running, its tables, scale and configuration stay; a command in flight is abandoned and runs
-       intact or not at all
+       intact or not at all. In revision ECO 2 the lanes' threshold returns to 4095 (Engineering changes).
    * - only ``rst_n``
      - the host registers stay; commands get ERROR until ``HOST[0]`` clears; decisions in flight, the open window and
-       the reported mean are discarded, the override turns off and the scale becomes 256
+       the reported mean are discarded, the override turns off and the scale becomes 256. In revision ECO 2
+       ``THRESHOLD`` returns to 4095 (Engineering changes).
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -348,3 +350,157 @@ Only control state is reset. Data registers keep their values.
 After a ``clk`` reset the host resends ``CONFIG`` with ``LOAD`` and starts a copy; the shadow tables keep
 their contents. In shift mode (``test_mode`` high) the asynchronous flops of the ``rst_n`` synchronizer are held out
 of reset, and neither reset affects shifting, because every scan flop then takes its scan input.
+
+Engineering changes
+-------------------
+
+Two engineering changes follow the base revision. Revision ECO 1 rounds the LLRs, and revision ECO 2 adds a
+decision threshold to the rounding of ECO 1. Everything not stated in this section is the same in all three
+revisions, the latencies included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - LLR after the scaling
+     - Decision threshold
+   * - base
+     - truncated
+     - none, 0x028 is unmapped
+   * - ECO 1
+     - rounded
+     - none, 0x028 is unmapped
+   * - ECO 2
+     - rounded
+     - ``THRESHOLD`` at 0x028
+
+ECO 1: LLR rounding
+~~~~~~~~~~~~~~~~~~~
+
+The scaled difference is rounded to the nearest integer:
+
+``llr_b = sat(((m(b,1) - m(b,0)) * scale + 2048) >> 12)``
+
+The shift is still arithmetic, so a tie goes toward plus infinity for both signs. The saturation to -31 to +31
+acts on the rounded value, so a value that rounds to +32 or -32 gives +31 or -31. The empty-tree rules and the zero
+LLRs of a region with no valid candidate are unchanged. Ties go up for negative values too, because the lane adds
+2048 to the product before the shift, which needs no correction that depends on the sign.
+
+.. list-table:: Worked values
+   :header-rows: 1
+
+   * - ``m(b,1) - m(b,0)``
+     - ``scale``
+     - Exact value
+     - Base
+     - ECO 1
+   * - 5, -5
+     - 2048
+     - +2.5, -2.5
+     - +2, -3
+     - +3, -2
+   * - 1, -1
+     - 2048
+     - +0.5, -0.5
+     - 0, -1
+     - +1, 0
+   * - 1, -1
+     - 2047
+     - +0.49976, -0.49976
+     - 0, -1
+     - 0, 0
+   * - 1, -1
+     - 2049
+     - +0.50024, -0.50024
+     - 0, -1
+     - +1, -1
+   * - -13, -12
+     - 819
+     - -2.60, -2.40
+     - -3, -3
+     - -3, -2
+   * - 61, -61
+     - 2048
+     - +30.5, -30.5
+     - +30, -31
+     - +31, -30
+   * - 63, -63
+     - 2048
+     - +31.5, -31.5
+     - +31, -31
+     - +31, -31
+   * - 64, -64
+     - 2022
+     - +31.59, -31.59
+     - +31, -31
+     - +31, -31
+
+ECO 2: decision threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ECO 2 drops a hard decision whose nearest distance ``d`` is above a threshold ``T`` set by the host. A
+decision is dropped when ``d[16:5] > T``, that is when ``d > 32T + 31``. Because ``d`` is at most 2 x 255^2 =
+130,050, ``d[16:5]`` is at most 4064, and ``T`` = 4095 drops nothing. Each lane compares its own decision, and a
+dropped decision changes ``dec_valid`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - For a dropped decision
+   * - ``dec_valid[k]``
+     - low in the cycle in which it would have been high
+   * - ``dec_data`` of lane k
+     - loads the nearest candidate, as for every accepted symbol
+   * - Noise estimator
+     - counts the decision and its distance as before, so that the estimate is not biased low on noisy links
+   * - ``llr_valid``, ``llr_data``
+     - unchanged
+
+.. list-table:: Register added in ECO 2
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x028
+     - ``THRESHOLD``
+     - W
+     - ``[11:0]`` threshold ``T``, higher bits ignored. 4095 (0xFFF) while the core is in reset.
+
+``THRESHOLD`` reads zero like the other write-only registers, also in the address phase right after a write to it,
+so the host keeps its own copy of ``T``. The register holds 4095 while ``HOST[0]`` is set, and writes to it are
+ignored then. ``hresetn`` does not change it. A write to it while a command is in flight is held as given under
+Commands.
+
+``LOAD`` takes ``THRESHOLD`` into the core together with ``CONFIG``. If the core accepts ``LOAD`` at edge a, the
+lanes take ``T`` at edge a+1. The decisions of symbols sampled at edge a-6 and later are compared with the new
+``T``, and those of earlier symbols with the old one. All four lanes switch at the same symbol. An override scale in
+the same ``LOAD`` applies from the symbol sampled at edge a-7, one symbol before the threshold.
+
+Both resets return the lanes to 4095, so no decision is dropped after a reset until the next ``LOAD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Threshold
+   * - ``rst_n``
+     - the lanes compare with 4095 once they are out of reset. ``THRESHOLD`` holds 4095 afterwards, so the next
+       ``LOAD`` keeps 4095 unless the host writes the register again.
+   * - ``hresetn`` low at ``hclk`` edges h1 and h2
+     - the decisions of symbols sampled at c-5 and later are compared with 4095, where c is the first ``clk`` edge
+       after h2. ``THRESHOLD`` keeps its value, and the next ``LOAD`` takes it to the lanes again. A ``LOAD`` issued
+       after ``hresetn`` has risen always reaches the lanes.
+   * - ``hresetn`` falls while a ``LOAD`` is in flight
+     - the decisions of symbols sampled before c-5 may see the threshold of that ``LOAD`` or the old one, whether the
+       ``LOAD`` ran or not. From c-5 on they see 4095, as above.
+
+Software that never writes ``THRESHOLD`` sends 4095 with every ``LOAD`` and sees the behaviour of revision ECO 1.
+
+In ECO 2 the top drives ``spare_in`` of every lane with ``T`` from the host register on ``[11:0]``, the load
+strobe on ``[12]``, the clear on ``[13]`` and zero on ``[15:14]``. The strobe is high for the one cycle before edge
+a+1. The clear is the ``hclk`` domain's synchronized ``hresetn``, taken through a two-flop synchronizer on ``clk``
+and inverted. ``T`` comes straight from the ``hclk`` register, which holds still from the request of ``LOAD`` to its
+acknowledge, and the lanes take it only on the strobe.

@@ -11,6 +11,8 @@ import sdm_model as sdm
 from sdm_model import Candidate
 
 SEED = 0x5D3
+ECO1_SEED = 0x5D4
+ECO2_SEED = 0x5D5
 GENERATOR = "model/make_cases.py"
 CANDIDATE_RADIUS = 44
 CANDIDATE_MINIMUM = 3
@@ -289,11 +291,206 @@ def edge_extra_symbols(rng):
     return symbols
 
 
-def write_vectors(path, words, comment):
+def write_vectors(path, words, comment, digits=24):
     with open(path, "w") as handle:
         handle.write(f"// {comment}\n")
         for word in words:
-            handle.write(f"{word:024x}\n")
+            handle.write(f"{word:0{digits}x}\n")
+
+
+# ECO 1: ROUNDING TABLE
+# Each design is one region whose symbol sees the LLR differences given, bit 0 first. A candidate at squared
+# distance d0 is the nearest, and bit b has one candidate at d0 + |D| with that bit flipped, so m(b,1) - m(b,0) = D.
+ROUNDING_DESIGNS = (
+    (0x13, (1, -1, 61, -61, 64, -64)),
+    (0x24, (3, -3, 5, -5, 63, -63)),
+    (0x35, (61, -61, 63, -63, 64, -64)),
+    (0x46, (2, -2, 7, -7, 62, -62)),
+    (0x57, (64, -64, 32, -32, 16, -16)),
+    (0x68, (5, -5, 9, -9, 60, -60)),
+    (0x9B, (1, 1, 63, 63, -1, -63)),
+    (0xAC, (-3, -61, 3, 61, -3, 61)),
+)
+ROUNDING_SINGLE = 0x79                  # one valid candidate, so every tree of one side is empty
+ROUNDING_EMPTY = 0x8A                   # no valid candidate
+# 2048 puts every odd difference on a tie, 2047 and 2049 put a difference of one just below and above a half,
+# 2022 takes 64 to 31.59, and 4095 is the largest scale.
+ROUNDING_SCALES = (2048, 2047, 2049, 2022, 4095, 1, 256)
+
+
+def offsets_at(distance):
+    """Every (di, dq) with di^2 + dq^2 == distance."""
+    found = []
+    for di in range(-255, 256):
+        rest = distance - di * di
+        if rest < 0:
+            continue
+        dq = math.isqrt(rest)
+        if dq * dq == rest:
+            found += [(di, dq), (di, -dq)] if dq else [(di, 0)]
+    return found
+
+
+def point_at(rng, centre, distance, taken):
+    options = [(centre[0] + di, centre[1] + dq) for di, dq in offsets_at(distance)]
+    options = [p for p in options if -128 <= p[0] <= 127 and -128 <= p[1] <= 127 and p not in taken]
+    return rng.choice(options) if options else None
+
+
+def rounding_region(rng, region, differences, k):
+    (i_low, _), (q_low, _) = sdm.region_bounds(region)
+    symbol = (i_low + 7, q_low + 7)
+    sign_bits = sum(1 << bit for bit, d in enumerate(differences) if d < 0)
+    for nearest in range(0, 400):
+        taken = []
+        points = []
+        for d in [0] + [abs(d) for d in differences]:
+            point = point_at(rng, symbol, nearest + d, taken)
+            if point is None:
+                break
+            taken.append(point)
+            points.append(point)
+        if len(points) == len(differences) + 1:
+            break
+    else:
+        raise SystemExit(f"rounding design of region {region:#x} has no placement")
+
+    labels = [sign_bits] + [sign_bits ^ (1 << bit) for bit in range(len(differences))]
+    slots = rng.sample(range(k), min(k, len(points)))
+    word = [Candidate(*point_in(rng, region, 40), rng.randrange(64), False) for _ in range(8)]
+    for slot, (ci, cq), label in zip(slots, points, labels):
+        word[slot] = Candidate(ci, cq, label, True)
+    return word, symbol
+
+
+def rounding_table(rng, k):
+    table = sdm.Table()
+    symbols = []
+    for region in range(sdm.REGIONS):
+        table.set_region(region, [Candidate(*point_in(rng, region, 40), rng.randrange(64), False) for _ in range(8)])
+    for region, differences in ROUNDING_DESIGNS:
+        word, symbol = rounding_region(rng, region, differences, k)
+        table.set_region(region, word)
+        symbols.append(symbol)
+    word = [Candidate(*point_in(rng, ROUNDING_SINGLE, 40), rng.randrange(64), False) for _ in range(8)]
+    word[rng.randrange(k)] = Candidate(*point_in(rng, ROUNDING_SINGLE, 8), rng.randrange(64), True)
+    table.set_region(ROUNDING_SINGLE, word)
+    symbols += [point_in(rng, ROUNDING_SINGLE), point_in(rng, ROUNDING_EMPTY)]
+    return table, symbols
+
+
+def rounding_vectors(rng, table, design_symbols, k):
+    words = []
+    for scale in ROUNDING_SCALES:
+        symbols = list(design_symbols)
+        for region, _ in ROUNDING_DESIGNS:
+            symbols += [point_in(rng, region) for _ in range(6)]
+        rng.shuffle(symbols)
+        for i, q in symbols:
+            result = sdm.demap_symbol(table, i, q, scale, k, rounding=True)
+            words.append(sdm.vector_word(i, q, scale, result))
+    return words
+
+
+def rounded_copy(table, words, k):
+    """The base vectors with the LLRs that ECO 1 gives for the same symbols and scales."""
+    rounded = []
+    for word in words:
+        vector = sdm.decode_vector(word)
+        result = sdm.demap_symbol(table, vector["i"], vector["q"], vector["scale"], k, rounding=True)
+        rounded.append(sdm.vector_word(vector["i"], vector["q"], vector["scale"], result))
+    return rounded
+
+
+# ECO 2: THRESHOLD TABLES
+# The corner table has one valid candidate at (-128, -128) in every region, so d = (I+128)^2 + (Q+128)^2 goes up
+# to 130,050. The outside table has two valid candidates 6 to the side of every region, so every decision has
+# 36 <= d <= 457 and a threshold of 0 drops it. Their labels 0 and 63 make every LLR depend on the scale.
+CORNER = (-128, -128)
+THRESHOLD_VALUES = (0, 1, 4, 9, 99, 999, 2047, 3999, 4062, 4063, 4064, 4094, 4095)
+THRESHOLD_SCALE = 256
+
+
+def corner_table(rng, k):
+    table = sdm.Table()
+    for region in range(sdm.REGIONS):
+        word = [Candidate(*point_in(rng, region, 40), rng.randrange(64), False) for _ in range(8)]
+        word[rng.randrange(k)] = Candidate(*CORNER, rng.randrange(64), True)
+        table.set_region(region, word)
+    return table
+
+
+def outside_table(rng, k):
+    table = sdm.Table()
+    for region in range(sdm.REGIONS):
+        (i_low, i_high), (q_low, _) = sdm.region_bounds(region)
+        ci = i_low - 6 if i_low - 6 >= -128 else i_high + 6
+        word = [Candidate(*point_in(rng, region, 40), rng.randrange(64), False) for _ in range(8)]
+        first, second = rng.sample(range(k), 2)
+        word[first] = Candidate(ci, q_low + 3, 0x00, True)
+        word[second] = Candidate(ci, q_low + 12, 0x3F, True)
+        table.set_region(region, word)
+    return table
+
+
+def corner_distances():
+    reachable = {}
+    for x in range(256):
+        for y in range(256):
+            reachable.setdefault(x * x + y * y, (x + CORNER[0], y + CORNER[1]))
+    return reachable
+
+
+def corner_symbols_near(threshold, reachable):
+    """The farthest symbols kept at T and at T-1 in d[16:5], and the nearest two dropped."""
+    top = 32 * threshold + 31
+    kept = sorted(d for d in reachable if d <= top)
+    dropped = sorted(d for d in reachable if d > top)
+    wanted = kept[-1:] + [d for d in kept if d < 32 * threshold][-1:] + dropped[:2]
+    return [reachable[d] for d in wanted]
+
+
+def threshold_vectors(rng, table, k):
+    words = []
+    reachable = corner_distances()
+    for threshold in THRESHOLD_VALUES:
+        symbols = corner_symbols_near(threshold, reachable) + [random_point(rng) for _ in range(12)]
+        rng.shuffle(symbols)
+        for i, q in symbols:
+            result = sdm.demap_symbol(table, i, q, THRESHOLD_SCALE, k, rounding=True, threshold=threshold)
+            words.append(sdm.vector_word(i, q, THRESHOLD_SCALE, result, threshold))
+    return words
+
+
+def write_eco_cases(out, k, base_tables, base_vectors):
+    eco1 = os.path.join(out, "eco1")
+    eco2 = os.path.join(out, "eco2")
+    os.makedirs(eco1, exist_ok=True)
+    os.makedirs(eco2, exist_ok=True)
+
+    rng = random.Random(ECO1_SEED)
+    table, design_symbols = rounding_table(rng, k)
+    table.write_hex(os.path.join(eco1, "round_coord.hex"), os.path.join(eco1, "round_label.hex"),
+                    f"round table, generated by {GENERATOR}")
+    words = rounding_vectors(rng, table, design_symbols, k)
+    write_vectors(os.path.join(eco1, "vectors_round.hex"), words, f"round vectors, generated by {GENERATOR}")
+    print(f"eco1 round: {len(words)} vectors")
+    for name, words in base_vectors.items():
+        rounded = rounded_copy(base_tables[name], words, k)
+        write_vectors(os.path.join(eco1, f"vectors_{name}.hex"), rounded,
+                      f"{name} vectors with rounded LLRs, generated by {GENERATOR}")
+
+    rng = random.Random(ECO2_SEED)
+    corner = corner_table(rng, k)
+    corner.write_hex(os.path.join(eco2, "corner_coord.hex"), os.path.join(eco2, "corner_label.hex"),
+                     f"corner table, generated by {GENERATOR}")
+    outside = outside_table(rng, k)
+    outside.write_hex(os.path.join(eco2, "outside_coord.hex"), os.path.join(eco2, "outside_label.hex"),
+                      f"outside table, generated by {GENERATOR}")
+    words = threshold_vectors(rng, corner, k)
+    write_vectors(os.path.join(eco2, "vectors_threshold.hex"), words,
+                  f"threshold vectors on the corner table, generated by {GENERATOR}", digits=28)
+    print(f"eco2 threshold: {len(words)} vectors")
 
 
 # STATISTICS
@@ -323,12 +520,16 @@ def main():
                         f"{name} table, generated by {GENERATOR}")
         print(f"{name}: valid candidates per region {valid_histogram(table, args.k)}")
 
+    vectors = {}
     for name in ("gs64", "edge"):
         extra = edge_extra_symbols(rng) if name == "edge" else []
-        words = make_vectors(rng, tables[name], extra, args.k)
-        write_vectors(os.path.join(args.out, f"vectors_{name}.hex"), words,
+        vectors[name] = make_vectors(rng, tables[name], extra, args.k)
+        write_vectors(os.path.join(args.out, f"vectors_{name}.hex"), vectors[name],
                       f"{name} vectors, generated by {GENERATOR}")
-        print(f"{name}: {len(words)} vectors")
+        print(f"{name}: {len(vectors[name])} vectors")
+
+    # The engineering changes draw from seeds of their own, so the base files above stay as they are.
+    write_eco_cases(args.out, args.k, tables, vectors)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,16 @@ COPY_DROPPED = 258
 BITS = 6
 LANES = 4
 
+# ENGINEERING CHANGES
+ROUNDING_HALF = 1 << (SHIFT - 1)        # ECO 1: added before the shift
+THRESHOLD_RESET = 4095                  # ECO 2: never drops, because d[16:5] <= 4064
+THRESHOLD_SHIFT = 5                     # the compare takes d[16:5]
+REVISIONS = {
+    "base": {"rounding": False, "threshold": False},
+    "eco1": {"rounding": True, "threshold": False},
+    "eco2": {"rounding": True, "threshold": True},
+}
+
 
 # WORD HELPERS
 def to_signed8(value):
@@ -116,20 +126,30 @@ def saturate(value):
     return max(-LLR_MAX, min(LLR_MAX, value))
 
 
-def llr_value(m1, m0, scale):
+def llr_value(m1, m0, scale, rounding=False):
     if m1 is None:
         return LLR_MAX
     if m0 is None:
         return -LLR_MAX
-    # Python's >> on a negative int is an arithmetic shift, so it truncates toward minus infinity.
-    return saturate(((m1 - m0) * scale) >> SHIFT)
+    # Python's >> on a negative int is an arithmetic shift, so it truncates toward minus infinity. Adding the
+    # half first rounds to nearest with ties toward plus infinity, for both signs.
+    product = (m1 - m0) * scale
+    if rounding:
+        product += ROUNDING_HALF
+    return saturate(product >> SHIFT)
+
+
+def threshold_keeps(distance, threshold):
+    return (distance >> THRESHOLD_SHIFT) <= threshold
 
 
 class Result:
-    __slots__ = ("dec_valid", "ci", "cq", "distance", "llrs", "trees")
+    """found is the error port's valid, dec_valid the decision port's, which the threshold can drop."""
+    __slots__ = ("dec_valid", "found", "ci", "cq", "distance", "llrs", "trees")
 
-    def __init__(self, dec_valid, ci, cq, distance, llrs, trees):
+    def __init__(self, dec_valid, ci, cq, distance, llrs, trees, found=None):
         self.dec_valid = dec_valid
+        self.found = dec_valid if found is None else found
         self.ci = ci
         self.cq = cq
         self.distance = distance
@@ -141,7 +161,7 @@ class Result:
                 f"distance={self.distance}, llrs={self.llrs})")
 
 
-def demap(i, q, candidates, scale):
+def demap(i, q, candidates, scale, rounding=False, threshold=THRESHOLD_RESET):
     distances = [(i - c.ci) ** 2 + (q - c.cq) ** 2 for c in candidates]
 
     # nearest, lowest slot on a tie
@@ -163,13 +183,14 @@ def demap(i, q, candidates, scale):
             if current is None or distances[slot] < current:
                 trees[bit][side] = distances[slot]
 
-    llrs = [llr_value(trees[bit][1], trees[bit][0], scale) for bit in range(BITS)]
+    llrs = [llr_value(trees[bit][1], trees[bit][0], scale, rounding) for bit in range(BITS)]
     best = candidates[nearest]
-    return Result(True, best.ci, best.cq, distances[nearest], llrs, trees)
+    kept = threshold_keeps(distances[nearest], threshold)
+    return Result(kept, best.ci, best.cq, distances[nearest], llrs, trees, found=True)
 
 
-def demap_symbol(table, i, q, scale, k=K_DEFAULT):
-    return demap(i, q, table.candidates(region_of(i, q), k), scale)
+def demap_symbol(table, i, q, scale, k=K_DEFAULT, rounding=False, threshold=THRESHOLD_RESET):
+    return demap(i, q, table.candidates(region_of(i, q), k), scale, rounding, threshold)
 
 
 def pack_llrs(llrs):
@@ -183,13 +204,19 @@ def unpack_llrs(word):
     return [((word >> (6 * bit)) & 0x3F) - (64 if (word >> (6 * bit)) & 0x20 else 0) for bit in range(BITS)]
 
 
-def vector_word(i, q, scale, result):
-    word = ((to_unsigned8(i) << 8) | to_unsigned8(q)) << 80
+def vector_word(i, q, scale, result, threshold=None):
+    """96 bits, or 112 with the decision threshold at [111:100]."""
+    word = 0 if threshold is None else (threshold & 0xFFF) << 100
+    word |= ((to_unsigned8(i) << 8) | to_unsigned8(q)) << 80
     word |= (scale & 0xFFF) << 64
     word |= int(result.dec_valid) << 52
     word |= ((to_unsigned8(result.ci) << 8) | to_unsigned8(result.cq)) << 36
     word |= pack_llrs(result.llrs)
     return word
+
+
+def vector_threshold(word):
+    return (word >> 100) & 0xFFF
 
 
 def decode_vector(word):
@@ -285,24 +312,35 @@ class CycleModel:
     at edge n. Data that has never been loaded, or may have changed in a reset, is None.
     """
 
-    def __init__(self, table=None, k=K_DEFAULT):
+    def __init__(self, table=None, k=K_DEFAULT, revision="base"):
         self.k = k
         self.table = table
+        self.rounding = REVISIONS[revision]["rounding"]
+        self.has_threshold = REVISIONS[revision]["threshold"]
         self.copies = []
         self.loads = []
+        self.threshold_loads = []
+        self.clears = []
         self.resets = []
 
     def copy(self, edge, new_table):
         """The core accepts COPY at this edge."""
         self.copies.append((edge, new_table))
 
-    def load(self, edge, enable, value, end_edge=None):
+    def load(self, edge, enable, value, end_edge=None, threshold=THRESHOLD_RESET):
         """The core accepts LOAD at edge, and the host transfer ends by end_edge.
 
         The override scale is certain only for symbols sampled after end_edge. Symbols sampled
-        from edge-11 to end_edge may see either scale, so they get both LLR options.
+        from edge-11 to end_edge may see either scale, so they get both LLR options. The threshold
+        goes to the lanes at edge+1 and is used by the symbols sampled from edge-6 on.
         """
         self.loads.append((edge, edge if end_edge is None else end_edge, bool(enable), value & 0xFFF))
+        if self.has_threshold:
+            self.threshold_loads.append((edge, threshold & 0xFFF))
+
+    def clear_threshold(self, first_edge, last_edge):
+        """The lanes' clear from hresetn is set at the edges first_edge to last_edge."""
+        self.clears.append((first_edge, last_edge))
 
     def reset(self, fall_edge, rise_edge):
         """rst_n falls between fall_edge and the next edge, and rises between rise_edge and the next."""
@@ -340,7 +378,7 @@ class CycleModel:
             distances = []
             for i, q in symbols[edge]:
                 result = demap_symbol(tables[edge], i, q, SCALE_RESET, self.k)
-                if result.dec_valid:
+                if result.found:
                     distances.append(result.distance)
             mean = estimator.add_cycle(distances)
             if mean is not None:
@@ -388,6 +426,24 @@ class CycleModel:
                 scale[edge] = {current}
         return [sorted(options) for options in scale]
 
+    # lane threshold register after each edge
+    def _thresholds(self, cycles):
+        loads = {edge + 1: value for edge, value in self.threshold_loads}
+        held = set()
+        for first, last in self.clears:
+            held.update(range(first, last + 1))
+        for fall, rise in self.resets:
+            held.update(range(fall + RESET_TO_IDLE, rise + RESET_TO_TOP_RUN + 1))
+        registers = []
+        value = THRESHOLD_RESET
+        for edge in range(cycles):
+            if edge in held:
+                value = THRESHOLD_RESET
+            elif edge in loads:
+                value = loads[edge]
+            registers.append(value)
+        return registers
+
     def _override_at(self, edge):
         enable = False
         latest = -1
@@ -411,6 +467,7 @@ class CycleModel:
         tables = self._tables(cycles)
         self.window_closes = self._windows(cycles, tables, symbols)
         self.scales = self._scales(cycles, self.window_closes)
+        registers = self._thresholds(cycles + DECISION_LATENCY)
 
         # demap every accepted symbol
         results = [None] * cycles
@@ -419,8 +476,11 @@ class CycleModel:
                 continue
             options = []
             decisions = None
+            # The dec_valid register loads at edge+8 with the threshold held since edge+7.
+            threshold = registers[edge + DECISION_LATENCY - 2]
             for scale in self.scales[edge]:
-                lanes = [demap_symbol(tables[edge], i, q, scale, self.k) for i, q in symbols[edge]]
+                lanes = [demap_symbol(tables[edge], i, q, scale, self.k, self.rounding, threshold)
+                         for i, q in symbols[edge]]
                 decisions = lanes
                 options.append([r.llrs for r in lanes])
             results[edge] = (decisions, options)
