@@ -1,0 +1,103 @@
+include = "signoff/sdm_lane.limits.toml"
+design = "build/eco1/src/designs/sdm_lane.json"
+
+[files]
+synth = "build/eco1/sdm_lane/synth.v"
+def = "build/eco1/sdm_lane/final.def"
+gds = "build/eco1/sdm_lane/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco1/src/tb/fakeram_256x64.sv"]
+
+# The top's bench cannot reach the lane's own reset of its valid registers, since the top holds tbl_busy through
+# every core reset and keeps rst_n low for 48 cycles. This bench drives the lane's ports alone, with tbl_busy low
+# and resets of 1 to 12 cycles in a full stream.
+[[extra_bench]]
+top = "sdm_lane_tb"
+files = ["tb/fakeram_256x128.sv", "tb/fakeram_256x64.sv", "tb/sdm_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdm_lane.case_func.sdc", "constraints/sdm_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdm_lane.case_shift.sdc", "constraints/sdm_lane.shift.sdc"]
+
+# Lane port budgets, derived from the top's in the plan's Budgets section
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sym_valid"
+modes = ["func"]
+input_ns = [0.030, 0.688]
+
+[[timing.port]]
+name = "sym_valid"
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.618]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+output_ns = [0.0, 0.618]
+
+[[timing.port]]
+name = "llr*"
+modes = ["func"]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Scan flops are swapped in and stitched in layout, so neither the synthesised netlist nor the RTL has the
+# chains. The scan inputs are rewired, and the scan outputs, gated by scan_en, are compared with it held low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare_in is read by nothing in the base revision and carries the decision threshold of the second ECO"
+
+# The change is made on the base lane's routed database, whose clock tree, placement, pins and outline stay. It
+# adds cells in free sites and rewires some start cells, but adds no register and removes or moves no cell, so
+# nothing here is excepted.
+[frozen]
+start = "build/sdm_lane/final.def"
+keep = ["clock_tree", "placement", "pins", "outline"]
+
+# Fewer than 2% of the start's instances may be added or moved. The frozen check counts the cells added and moved,
+# fill, decap and taps aside, and the start's placed cells are the final ones less those added plus those removed.
+# The SRAMs are not among the placed cells, so the share is a little above the one that scripts/eco_count.py
+# gives. A bound of 1.99% keeps a share that rounds to 2.00% out.
+[[goal]]
+figure = "eco_added_moved_pct"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 1.99
