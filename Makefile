@@ -91,7 +91,7 @@ equiv-lane: $(NETLIST) $(BUILD)/sdm_lane/synth.v
 define stage
 $(call stamp_rule,$(1).$(3),flow/$(2)/$(3).tcl $(4),$(PLATFORM_DIR))
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/stamps/$(1).$(3)
-	DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(STAGE_ENV_$(1)) \
 	    $(PNR_RUN) -log $(BUILD)/$(1)/$(3).log flow/$(2)/$(3).tcl
 $(1)-$(3): $(BUILD)/$(1)/$(3).odb
 .PHONY: $(1)-$(3)
@@ -189,7 +189,7 @@ sdm_lane-routed-picture: $(LANE)/final.def
 
 # A whole run takes about 15 minutes and much memory, so only one should run on the machine at a time.
 sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
-	signoff run signoff/sdm_lane.toml -j 8 --out $(LANE)/signoff
+	signoff run signoff/sdm_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE)/signoff
 
 .PHONY: sdm_lane-cts sdm_lane-route sdm_lane-final sdm_lane-gds sdm_lane-views sdm_lane-routed-picture \
     sdm_lane-signoff
@@ -200,6 +200,7 @@ sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
 TOP = $(BUILD)/sdm_top
 TOP_FLOW = flow/common.tcl flow/scan.tcl flow/top/views.tcl
 TOP_LANE_VIEWS = $(LANE)/sdm_lane.lef $(LANE)/sdm_lane_ss.lib
+STAGE_ENV_sdm_top = LANE_LEF=$(LANE)/sdm_lane.lef LANE_LIB=$(LANE)/sdm_lane_ss.lib
 
 $(eval $(call stage,sdm_top,top,floorplan,$(TOP)/synth.v constraints/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(TOP_LANE_VIEWS)))
 $(eval $(call stage,sdm_top,top,place,$(TOP)/floorplan.odb constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc $(TOP_FLOW) $(TOP_LANE_VIEWS)))
@@ -261,7 +262,7 @@ sdm_top-routed-picture: $(TOP)/final.def
 # The levels check needs the lane's own whole run on the same GDS, so that run comes first. One run at a time on
 # the machine, since a whole run takes much memory.
 sdm_top-signoff: $(TOP)/final.def $(TOP)/final.gds $(TOP_ROUTED_VIEWS) $(LANE)/final.gds
-	signoff run signoff/sdm_top.toml -j 8 --out $(TOP)/signoff
+	signoff run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) --out $(TOP)/signoff
 
 .PHONY: sdm_top-cts sdm_top-route sdm_top-final sdm_top-gds sdm_top-routed-picture sdm_top-signoff
 
@@ -277,7 +278,7 @@ CI = $(BUILD)/ci
 CI_LIMIT ?= 1800
 CI_PARALLEL = top-function lane-function
 CI_TESTS = four-state lane-place lane-checks lane-equiv lane-scan-shift lane-early top-early lane-floorplan \
-    floorplan-faults layout-faults
+    floorplan-faults layout-faults eco-function eco-cone
 LANE_SETTINGS = $(wildcard flow/lane/*.tcl)
 
 # The two function runs are the longest and read only the sources, so they run side by side from the start.
@@ -314,6 +315,14 @@ ci-lane-function:
 
 ci-four-state:
 	$(MAKE) --no-print-directory four-state
+
+# The revisions' benches on their patched sources, without coverage and mutants, which make signoff runs.
+ci-eco-function: $(ECO1)/src/design.json $(ECO2)/src/design.json
+	signoff run signoff/sdm_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/eco1_function
+	signoff run signoff/sdm_top_eco2.toml --only lock,design,bench -j $(THREADS) --out $(CI)/eco2_function
+
+# The cone copy on a small case: it must find the changed endpoints, and both of its edits must remove them.
+ci-eco-cone: eco-cone-test
 
 ci-lane-scan-shift: $(LANE)/2_place.odb
 	$(MAKE) --no-print-directory scan-shift-lane LANE_NETLIST=$(LANE)/placed.v
@@ -417,30 +426,42 @@ four-state-top-gates:
 .PHONY: scan-shift-lane scan-shift-top four-state four-state-gates four-state-top-gates
 
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the whole sign-off of the lane and then of the top, and then the
-# project's own checks on the final netlists and parasitics. Each step runs in a make call of its own and writes
-# its log to build/flat/steps, so that a failing step is counted and the later steps still run. A step that
-# runs past SIGNOFF_LIMIT seconds is stopped and fails.
+# make signoff builds every level of every revision to GDS, runs the whole sign-off of each lane and then of
+# each top, and then the project's own checks on the final netlists and parasitics. Each step runs in a make call
+# of its own and writes its log to build/flat/steps, so that a failing step is counted and the later steps still
+# run. Steps joined by + run side by side. A step that runs past SIGNOFF_LIMIT seconds is stopped and fails.
 FLAT = $(BUILD)/flat
 SIGNOFF_LIMIT ?= 10800
-SIGNOFF_STEPS = lane-build top-build lane-signoff top-signoff flat-timing port-skew scan-shift-lane scan-shift-top \
-    four-state vt-share vt-share-final floorplan-lane floorplan-top
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build lane-signoff+eco1-lane-signoff+eco2-lane-signoff \
+    top-signoff+eco1-top-signoff+eco2-top-signoff \
+    flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share vt-share-final floorplan-lane floorplan-top \
+    $(foreach revision,eco1 eco2,$(addprefix $(revision)-,flat-timing port-skew scan-shift-lane scan-shift-top \
+        four-state vt-share-final count equiv)) \
+    handoff
 
 signoff:
 	@mkdir -p $(FLAT)/steps; passed=0; failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for group in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
-	    timeout $(SIGNOFF_LIMIT) $(MAKE) --no-print-directory signoff-$$step > $(FLAT)/steps/$$step.log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then \
-	        result=PASS; passed=$$((passed + 1)); \
-	    else \
-	        result=FAIL; failed=$$((failed + 1)); \
-	    fi; \
-	    if [ $$status -eq 124 ]; then echo "time-out after $(SIGNOFF_LIMIT) s" >> $(FLAT)/steps/$$step.log; fi; \
-	    line="$$result $$step, $$(($$(date +%s) - start)) s, log in $(FLAT)/steps/$$step.log"; \
-	    echo "$$line"; summary="$$summary$$line\n"; \
-	    if [ $$result = FAIL ]; then tail -n 12 $(FLAT)/steps/$$step.log | sed 's/^/    /'; fi; \
+	    for step in $$(echo $$group | tr + ' '); do \
+	        rm -f $(FLAT)/steps/$$step.status; \
+	        ( timeout $(SIGNOFF_LIMIT) $(MAKE) --no-print-directory signoff-$$step > $(FLAT)/steps/$$step.log 2>&1; \
+	          echo $$? > $(FLAT)/steps/$$step.status ) & \
+	    done; \
+	    wait; \
+	    for step in $$(echo $$group | tr + ' '); do \
+	        status=$$(cat $(FLAT)/steps/$$step.status 2>/dev/null || echo 1); \
+	        if [ "$$status" = 0 ]; then \
+	            result=PASS; passed=$$((passed + 1)); \
+	        else \
+	            result=FAIL; failed=$$((failed + 1)); \
+	        fi; \
+	        if [ "$$status" = 124 ]; then echo "time-out after $(SIGNOFF_LIMIT) s" >> $(FLAT)/steps/$$step.log; fi; \
+	        line="$$result $$step, $$(($$(date +%s) - start)) s, log in $(FLAT)/steps/$$step.log"; \
+	        echo "$$line"; summary="$$summary$$line\n"; \
+	        if [ $$result = FAIL ]; then tail -n 12 $(FLAT)/steps/$$step.log | sed 's/^/    /'; fi; \
+	    done; \
 	done; \
 	printf "\nSign-off summary\n$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -476,6 +497,53 @@ signoff-scan-shift-lane: $(LANE)/final.v
 
 signoff-scan-shift-top: $(TOP)/final.v $(LANE)/final.v
 	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(TOP)/final.v LANE_NETLIST=$(LANE)/final.v
+
+# The revisions with the engineering changes run the same steps on their own outputs, in their own folders, and
+# add the count of added and moved cells and the equivalence proof of each changed level.
+# $(call signoff_revision,REVISION)
+define signoff_revision
+signoff-$(1)-build: $(BUILD)/$(1)/sdm_top/final.gds sdm_lane_$(1)-views
+
+signoff-$(1)-lane-signoff: sdm_lane_$(1)-signoff
+	@$$(call signoff_verdict,$(BUILD)/$(1)/sdm_lane/signoff)
+
+signoff-$(1)-top-signoff: sdm_top_$(1)-signoff
+	@$$(call signoff_verdict,$(BUILD)/$(1)/sdm_top/signoff)
+
+signoff-$(1)-flat-timing:
+	$$(MAKE) --no-print-directory flat-timing FLAT=$(BUILD)/$(1)/flat LANE_SIGNOFF=$(BUILD)/$(1)/sdm_lane/signoff \
+	    TOP_SIGNOFF=$(BUILD)/$(1)/sdm_top/signoff
+
+signoff-$(1)-port-skew:
+	$$(MAKE) --no-print-directory port-skew FLAT=$(BUILD)/$(1)/flat
+
+signoff-$(1)-vt-share-final:
+	$$(MAKE) --no-print-directory vt-share-final FLAT=$(BUILD)/$(1)/flat LANE_SIGNOFF=$(BUILD)/$(1)/sdm_lane/signoff \
+	    TOP_SIGNOFF=$(BUILD)/$(1)/sdm_top/signoff
+
+signoff-$(1)-scan-shift-lane: $(BUILD)/$(1)/sdm_lane/final.v
+	$$(MAKE) --no-print-directory scan-shift-lane DFT=$(BUILD)/$(1)/dft LANE_NETLIST=$(BUILD)/$(1)/sdm_lane/final.v
+
+signoff-$(1)-scan-shift-top: $(BUILD)/$(1)/sdm_top/final.v $(BUILD)/$(1)/sdm_lane/final.v
+	$$(MAKE) --no-print-directory scan-shift-top DFT=$(BUILD)/$(1)/dft TOP_NETLIST=$(BUILD)/$(1)/sdm_top/final.v \
+	    LANE_NETLIST=$(BUILD)/$(1)/sdm_lane/final.v
+
+signoff-$(1)-four-state: $(BUILD)/$(1)/src/design.json
+	$$(MAKE) --no-print-directory four-state DFT=$(BUILD)/$(1)/dft \
+	    FOUR_STATE_RTL='$$(addprefix $(BUILD)/$(1)/src/,$$(TOP_RTL))'
+
+signoff-$(1)-count: sdm_lane_$(1)-count sdm_top_$(1)-count
+
+.PHONY: $(addprefix signoff-$(1)-,build lane-signoff top-signoff flat-timing port-skew vt-share-final \
+    scan-shift-lane scan-shift-top four-state count equiv)
+endef
+
+$(eval $(call signoff_revision,eco1))
+$(eval $(call signoff_revision,eco2))
+
+signoff-eco1-equiv: sdm_lane_eco1-equiv
+signoff-eco2-equiv: sdm_lane_eco2-equiv sdm_top_eco2-equiv
+signoff-handoff: handoff
 
 # Flat timing of the whole die from the netlists and parasitics of both sign-off runs, one session for each mode
 # and corner, with every lane annotated by the lane's own SPEF. Each session also measures the clock arrival at
@@ -567,20 +635,20 @@ eco2-sources: $(ECO2)/src/design.json
 
 # Synthesis of each revision's RTL, with the base's constraints and settings. Its netlist is the reference that
 # the change is copied from and proved against.
-$(ECO1)/sdm_lane/synth.v: private BUILD := $(ECO1)
+$(ECO1)/sdm_lane/synth.v: private override BUILD := $(ECO1)
 $(ECO1)/sdm_lane/synth.v: $(ECO1)/src/design.json constraints/sdm_lane.sdc tools/synth.tcl
 	$(call synthesize,sdm_lane,$(addprefix $(ECO1)/src/,$(LANE_RTL)),constraints/sdm_lane.sdc,rst_n,,)
 
-$(ECO2)/sdm_lane/synth.v: private BUILD := $(ECO2)
+$(ECO2)/sdm_lane/synth.v: private override BUILD := $(ECO2)
 $(ECO2)/sdm_lane/synth.v: $(ECO2)/src/design.json constraints/sdm_lane.sdc tools/synth.tcl
 	$(call synthesize,sdm_lane,$(addprefix $(ECO2)/src/,$(LANE_RTL)),constraints/sdm_lane.sdc,rst_n,,)
 
 # The top's RTL is the base's in ECO 1, and its synthesis is repeated only so that each revision names its own.
-$(ECO1)/sdm_top/synth.v: private BUILD := $(ECO1)
+$(ECO1)/sdm_top/synth.v: private override BUILD := $(ECO1)
 $(ECO1)/sdm_top/synth.v: $(ECO1)/src/design.json constraints/sdm_top.sdc tools/synth.tcl
 	$(call synthesize,sdm_top,$(addprefix $(ECO1)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
 
-$(ECO2)/sdm_top/synth.v: private BUILD := $(ECO2)
+$(ECO2)/sdm_top/synth.v: private override BUILD := $(ECO2)
 $(ECO2)/sdm_top/synth.v: $(ECO2)/src/design.json constraints/sdm_top.sdc tools/synth.tcl
 	$(call synthesize,sdm_top,$(addprefix $(ECO2)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
 
@@ -588,33 +656,226 @@ eco-synth: $(ECO1)/sdm_lane/synth.v $(ECO1)/sdm_top/synth.v $(ECO2)/sdm_lane/syn
 
 .PHONY: eco1-sources eco2-sources eco-synth
 
+# Lane changes. Each ECO is a layout stage on the routed database of its start: the base lane for ECO 1 and ECO 1's
+# lane for ECO 2. The cone copy compares the start's final netlist with the revision's synthesis and writes the
+# edit, which flow/eco/lane.tcl places, repairs and routes. The final database, GDS and views then follow as in
+# the base, in the revision's folder.
+ECO_LANE_FLOW = flow/eco/lane.tcl flow/eco/apply.tcl flow/common.tcl flow/scan.tcl flow/lane/timing.tcl
+ECO_CONE = $(PYTHON) scripts/eco_cone.py $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --top sdm_lane --ignore 'scan_out*'
+ECO_COUNT = $(PYTHON) scripts/eco_count.py
+
+# The edit looks only at the endpoints of the changed RTL (SCOPE, globs on instance/pin), because the cone
+# comparison can leave arithmetic elsewhere undecided (a squarer, say). The equivalence proof of the revision's
+# final netlist then covers every endpoint.
+# $(call eco_lane,REVISION,START_FOLDER,SCOPE)
+define eco_lane
+$(call stamp_rule,$(1).sdm_lane.edits,scripts/eco_cone.py $(2)/final.v $(BUILD)/$(1)/sdm_lane/synth.v,$(SLOW_LIBS) $(MACRO_LIBS) $(3))
+$(BUILD)/$(1)/sdm_lane/edits.tcl: $(BUILD)/stamps/$(1).sdm_lane.edits
+	$(ECO_CONE) $(foreach glob,$(3),--scope '$(glob)') diff $(2)/final.v $(BUILD)/$(1)/sdm_lane/synth.v --prefix $(1)_ \
+	    --out $(BUILD)/$(1)/sdm_lane
+
+$(call stamp_rule,$(1).sdm_lane.4_route,$(ECO_LANE_FLOW) $(2)/4_route.odb $(2)/final.spef $(BUILD)/$(1)/sdm_lane/edits.tcl $(LANE_SDC),$(PLATFORM_DIR))
+$(BUILD)/$(1)/sdm_lane/4_route.odb: private THREADS = 8
+$(BUILD)/$(1)/sdm_lane/4_route.odb: $(BUILD)/stamps/$(1).sdm_lane.4_route
+	ECO_START=$(2) ECO_EDITS=$(BUILD)/$(1)/sdm_lane/edits.tcl RESULTS_DIR=$(BUILD)/$(1)/sdm_lane SDC_FILE=$(LANE_SDC) \
+	    $$(PNR_RUN) -log $(BUILD)/$(1)/sdm_lane/4_route.log flow/eco/lane.tcl
+
+$(call stamp_rule,$(1).sdm_lane.5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) $(BUILD)/$(1)/sdm_lane/4_route.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(addprefix $(BUILD)/$(1)/sdm_lane/,5_final.odb final.def final.v final.spef) &: $(BUILD)/stamps/$(1).sdm_lane.5_final
+	RESULTS_DIR=$(BUILD)/$(1)/sdm_lane SDC_FILE=$(LANE_SDC) $$(PNR_RUN) -log $(BUILD)/$(1)/sdm_lane/5_final.log \
+	    flow/lane/final.tcl
+
+$(call stamp_rule,$(1).sdm_lane.gds,flow/gds.py $(BUILD)/$(1)/sdm_lane/final.def,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS))
+$(BUILD)/$(1)/sdm_lane/final.gds: $(BUILD)/stamps/$(1).sdm_lane.gds
+	$(GDS_PYTHON) flow/gds.py --def $(BUILD)/$(1)/sdm_lane/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LANE_GDS_LEFS)) $(addprefix --gds ,$(LANE_GDS_CELLS)) --empty '^fakeram_' --top sdm_lane \
+	    -o $$@ > $(BUILD)/$(1)/sdm_lane/gds.log 2>&1 || { tail -n 5 $(BUILD)/$(1)/sdm_lane/gds.log; exit 1; }
+
+$(call stamp_rule,$(1).sdm_lane.views,flow/lane/views.tcl flow/common.tcl $(BUILD)/$(1)/sdm_lane/5_final.odb $(BUILD)/$(1)/sdm_lane/final.spef $(LANE_SDC),$(PLATFORM_DIR))
+$(BUILD)/$(1)/sdm_lane/views/sdm_lane_ss.lib $(BUILD)/$(1)/sdm_lane/views/sdm_lane.lef &: $(BUILD)/stamps/$(1).sdm_lane.views
+	CORNER=SS RESULTS_DIR=$(BUILD)/$(1)/sdm_lane SDC_FILE=$(LANE_SDC) $$(PNR_RUN) \
+	    -log $(BUILD)/$(1)/sdm_lane/views_ss.log flow/lane/views.tcl
+$(BUILD)/$(1)/sdm_lane/views/sdm_lane_tt.lib: $(BUILD)/stamps/$(1).sdm_lane.views
+	CORNER=TT RESULTS_DIR=$(BUILD)/$(1)/sdm_lane SDC_FILE=$(LANE_SDC) $$(PNR_RUN) \
+	    -log $(BUILD)/$(1)/sdm_lane/views_tt.log flow/lane/views.tcl
+$(BUILD)/$(1)/sdm_lane/views/sdm_lane_ff.lib: $(BUILD)/stamps/$(1).sdm_lane.views
+	CORNER=FF RESULTS_DIR=$(BUILD)/$(1)/sdm_lane SDC_FILE=$(LANE_SDC) $$(PNR_RUN) \
+	    -log $(BUILD)/$(1)/sdm_lane/views_ff.log flow/lane/views.tcl
+
+sdm_lane_$(1)-edits: $(BUILD)/$(1)/sdm_lane/edits.tcl
+sdm_lane_$(1)-route: $(BUILD)/$(1)/sdm_lane/4_route.odb
+sdm_lane_$(1)-final: $(BUILD)/$(1)/sdm_lane/final.def
+sdm_lane_$(1)-gds: $(BUILD)/$(1)/sdm_lane/final.gds
+sdm_lane_$(1)-views: $(addprefix $(BUILD)/$(1)/sdm_lane/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
+
+# The count runs against the start and, from ECO 2 on, also against the base lane.
+sdm_lane_$(1)-count: $(2)/final.def $(LANE)/final.def $(BUILD)/$(1)/sdm_lane/final.def
+	$(ECO_COUNT) $(2)/final.def $(BUILD)/$(1)/sdm_lane/final.def --json $(BUILD)/$(1)/sdm_lane/count.json
+	$(if $(filter-out $(LANE),$(2)),$(ECO_COUNT) $(LANE)/final.def $(BUILD)/$(1)/sdm_lane/final.def \
+	    --json $(BUILD)/$(1)/sdm_lane/count_base.json)
+
+sdm_lane_$(1)-equiv: private override BUILD := $(BUILD)/$(1)
+sdm_lane_$(1)-equiv: $(BUILD)/$(1)/sdm_lane/final.v $(BUILD)/$(1)/sdm_lane/synth.v
+	$$(call prove,sdm_lane,$(BUILD)/$(1)/sdm_lane/final.v,$(addprefix $(BUILD)/$(1)/src/,$(LANE_RTL)),$(BUILD)/$(1)/sdm_lane/synth_stages)
+
+# A whole run takes about 18 minutes and much memory, so only one should run on the machine at a time.
+sdm_lane_$(1)-signoff: $(BUILD)/$(1)/sdm_lane/final.def $(BUILD)/$(1)/sdm_lane/final.gds $(BUILD)/$(1)/sdm_lane/synth.v \
+    $(2)/final.def
+	signoff run signoff/sdm_lane_$(1).toml -j $$(SIGNOFF_JOBS) --out $(BUILD)/$(1)/sdm_lane/signoff
+
+.PHONY: $(addprefix sdm_lane_$(1)-,edits route final gds views count equiv signoff)
+endef
+
+$(eval $(call eco_lane,eco1,$(LANE),g_llr*))
+$(eval $(call eco_lane,eco2,$(ECO1)/sdm_lane,dec_valid* threshold*))
+
+# TOP REVISIONS
+# The ECO 1 top keeps every cell and wire of the base's routed top and only reads the ECO 1 lane, whose abstract
+# must equal the base lane's in size, pins and obstructions. ECO 2 edits the ECO 1 top's routed database with
+# flow/eco/top.tcl. Each revision writes its final outputs with the base's final stage, from its own folder and
+# with its own lane views. Both count their cells against the base top, whose DEF the ECO 1 top keeps unchanged.
+include tools/eco.mk
+
+ECO_TOP_FLOW = flow/eco/top_lanes.tcl flow/scan.tcl $(TOP_BACK_FLOW)
+eco_lane_views = $(addprefix $(1)/sdm_lane/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
+eco_top_run = RESULTS_DIR=$(1)/sdm_top LANE_LEF=$(1)/sdm_lane/views/sdm_lane.lef \
+    LANE_LIB=$(1)/sdm_lane/views/sdm_lane_ss.lib $(PNR_RUN)
+
+# $(call eco_top,REVISION,START_FOLDER,STAGE_SCRIPT,STAGE_INPUTS,STAGE_SETTINGS)
+define eco_top
+$(call stamp_rule,$(1).sdm_top.4_route,$(3) $(ECO_TOP_FLOW) $(2)/4_route.odb $(2)/final.spef $(4) $(TOP_SDC) $(call eco_lane_views,$(BUILD)/$(1)),$(PLATFORM_DIR))
+$(BUILD)/$(1)/sdm_top/4_route.odb: $(BUILD)/stamps/$(1).sdm_top.4_route
+	@mkdir -p $$(@D)
+	ECO_START=$(2) $(5) $$(call eco_top_run,$(BUILD)/$(1)) -log $(BUILD)/$(1)/sdm_top/4_route.log $(3)
+
+$(call stamp_rule,$(1).sdm_top.final,flow/top/final.tcl $(TOP_BACK_FLOW) $(BUILD)/$(1)/sdm_top/4_route.odb $(TOP_SDC) $(call eco_lane_views,$(BUILD)/$(1)),$(PLATFORM_DIR))
+$(addprefix $(BUILD)/$(1)/sdm_top/,final.def final.v final.spef) &: $(BUILD)/stamps/$(1).sdm_top.final
+	$$(call eco_top_run,$(BUILD)/$(1)) -log $(BUILD)/$(1)/sdm_top/final.log flow/top/final.tcl
+
+$(call stamp_rule,$(1).sdm_top.gds,flow/top/gds.py $(BUILD)/$(1)/sdm_top/final.def $(BUILD)/$(1)/sdm_lane/views/sdm_lane.lef $(BUILD)/$(1)/sdm_lane/final.gds,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS))
+$(BUILD)/$(1)/sdm_top/final.gds: $(BUILD)/stamps/$(1).sdm_top.gds
+	$(GDS_PYTHON) flow/top/gds.py --def $(BUILD)/$(1)/sdm_top/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LANE_GDS_LEFS) $(BUILD)/$(1)/sdm_lane/views/sdm_lane.lef) \
+	    $(addprefix --gds ,$(LANE_GDS_CELLS) $(BUILD)/$(1)/sdm_lane/final.gds) --empty '^fakeram_' --top sdm_top \
+	    -o $$@ > $(BUILD)/$(1)/sdm_top/gds.log 2>&1 || { tail -n 5 $(BUILD)/$(1)/sdm_top/gds.log; exit 1; }
+
+sdm_top_$(1)-route: $(BUILD)/$(1)/sdm_top/4_route.odb
+sdm_top_$(1)-final: $(BUILD)/$(1)/sdm_top/final.def
+sdm_top_$(1)-gds: $(BUILD)/$(1)/sdm_top/final.gds
+
+sdm_top_$(1)-count: $(TOP)/final.def $(BUILD)/$(1)/sdm_top/final.def
+	$(ECO_COUNT) $(TOP)/final.def $(BUILD)/$(1)/sdm_top/final.def --json $(BUILD)/$(1)/sdm_top/count.json
+
+# The levels check needs the lane's own whole run to have passed first. One whole run at a time on the machine.
+sdm_top_$(1)-signoff: $(BUILD)/$(1)/sdm_top/final.def $(BUILD)/$(1)/sdm_top/final.gds $(BUILD)/$(1)/sdm_top/synth.v \
+    $(call eco_lane_views,$(BUILD)/$(1))
+	signoff run signoff/sdm_top_$(1).toml -j 8 --out $(BUILD)/$(1)/sdm_top/signoff
+
+.PHONY: $(addprefix sdm_top_$(1)-,route final gds count signoff)
+endef
+
+# ECO 1 has no edit of its own, so its DEF equals the base top's byte for byte, which sign-off refuses as the start
+# of the frozen check. The start is the base DEF without the writer's comment line.
+$(eval $(call eco_top,eco1,$(TOP),flow/eco/top_views.tcl,))
+
+$(ECO1)/sdm_top/start.def: $(TOP)/final.def
+	@mkdir -p $(@D)
+	sed '1{/^#/d}' $< > $@
+
+sdm_top_eco1-signoff: $(ECO1)/sdm_top/start.def
+
+# ECO 2: the cone copy compares the ECO 1 top's final netlist with the patched top's synthesis, with the lanes as
+# black boxes read from their ECO 2 timing view.
+ECO2_TOP = $(ECO2)/sdm_top
+
+$(eval $(call stamp_rule,eco2.sdm_top.edits,scripts/eco_cone.py $(ECO1)/sdm_top/final.v $(ECO2_TOP)/synth.v \
+    $(ECO2)/sdm_lane/views/sdm_lane_ss.lib,$(SLOW_LIBS) $(MACRO_LIBS)))
+$(ECO2_TOP)/edits.tcl: $(BUILD)/stamps/eco2.sdm_top.edits
+	$(PYTHON) scripts/eco_cone.py $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS) $(ECO2)/sdm_lane/views/sdm_lane_ss.lib) \
+	    --top sdm_top --ignore 'scan_out*' diff $(ECO1)/sdm_top/final.v $(ECO2_TOP)/synth.v --prefix eco2_ \
+	    --out $(ECO2_TOP)
+
+$(eval $(call eco_top,eco2,$(ECO1)/sdm_top,flow/eco/top.tcl,flow/eco/apply.tcl $(ECO2_TOP)/edits.tcl,\
+    ECO_EDITS=$(ECO2_TOP)/edits.tcl))
+$(ECO2_TOP)/4_route.odb: private THREADS = 8
+
+sdm_top_eco2-edits: $(ECO2_TOP)/edits.tcl
+
+# The routed ECO 2 top against its patched RTL, with the lanes as black boxes.
+sdm_top_eco2-equiv: private override BUILD := $(ECO2)
+sdm_top_eco2-equiv: $(ECO2_TOP)/final.v $(ECO2_TOP)/synth.v
+	$(call prove_boxed,sdm_top,$(ECO2_TOP)/final.v,$(addprefix $(ECO2)/src/,$(TOP_RTL)),$(ECO2_TOP)/synth_stages,\
+	    sdm_lane,clk hclk)
+
+.PHONY: sdm_top_eco2-edits sdm_top_eco2-equiv
+
+# ECO SELF-TEST
+ECO_CASE = tests/cases/eco_cone
+ECO_CASE_OUT = $(BUILD)/eco_cone_test
+ECO_CASE_CONE = $(PYTHON) scripts/eco_cone.py $(addprefix --lib ,$(SLOW_LIBS)) --top eco_case --ignore 'scan_out*'
+eco-cone-test:
+	@rm -rf $(ECO_CASE_OUT) && mkdir -p $(ECO_CASE_OUT)/copy $(ECO_CASE_OUT)/reuse
+	@$(ECO_CASE_CONE) compare $(ECO_CASE)/start.v $(ECO_CASE)/patched.v > $(ECO_CASE_OUT)/targets.txt; \
+	    test $$? -eq 1 || { echo "eco-cone-test: the start netlist was not found to differ"; exit 1; }
+	diff $(ECO_CASE)/targets.txt $(ECO_CASE_OUT)/targets.txt
+	$(ECO_CASE_CONE) diff $(ECO_CASE)/start.v $(ECO_CASE)/patched.v --prefix test_ --out $(ECO_CASE_OUT)/copy --no-reuse
+	$(ECO_CASE_CONE) diff $(ECO_CASE)/start.v $(ECO_CASE)/patched.v --prefix test_ --out $(ECO_CASE_OUT)/reuse
+	for edit in copy reuse; do \
+	    $(ECO_CASE_CONE) apply $(ECO_CASE)/start.v $(ECO_CASE_OUT)/$$edit/edits.json -o $(ECO_CASE_OUT)/$$edit/eco.v \
+	    && $(ECO_CASE_CONE) compare $(ECO_CASE_OUT)/$$edit/eco.v $(ECO_CASE)/patched.v || exit 1; \
+	done
+
+.PHONY: eco-cone-test ci-eco-function ci-eco-cone
+
 # HAND-OFF
-# The views that chip integration takes: GDS, abstract, a timing view per corner (each in a session of its own),
-# the netlists, the sign-off extraction's parasitics and the constraints of each mode.
+# The views that chip integration takes, for the base revision and for the revision with both changes, each in a
+# folder of its own: the routed databases and their DEF, the GDS, the netlists, the lane's abstract and a timing
+# view per corner, the top's own, the sign-off extraction's parasitics and the constraints of each mode. Each
+# timing view is written in a session of its own.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
 
-handoff: $(TOP)/final.gds $(TOP)/4_route.odb $(TOP)/final.spef $(LANE)/final.v
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/sdm_top.gds
-	cp $(LANE)/final.v $(HANDOFF)/sdm_lane.v
+# $(call handoff_rule,REVISION,LANE_FOLDER,TOP_FOLDER)
+define handoff_rule
+handoff-$(1): $(3)/final.gds $(3)/4_route.odb $(3)/final.def $(3)/final.v $(3)/final.spef $(2)/final.v \
+    $(2)/final.def $(2)/final.gds $(2)/views/sdm_lane.lef $(2)/views/sdm_lane_ss.lib $(2)/views/sdm_lane_tt.lib \
+    $(2)/views/sdm_lane_ff.lib
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(3)/final.gds $(HANDOFF)/$(1)/sdm_top.gds
+	cp $(3)/4_route.odb $(HANDOFF)/$(1)/sdm_top.odb
+	cp $(3)/final.def $(HANDOFF)/$(1)/sdm_top.def
+	cp $(2)/final.gds $(HANDOFF)/$(1)/sdm_lane.gds
+	cp $(2)/4_route.odb $(HANDOFF)/$(1)/sdm_lane.odb
+	cp $(2)/final.def $(HANDOFF)/$(1)/sdm_lane.def
+	cp $(2)/final.v $(HANDOFF)/$(1)/sdm_lane.v
+	cp $(2)/views/sdm_lane.lef $(2)/views/sdm_lane_ss.lib $(2)/views/sdm_lane_tt.lib $(2)/views/sdm_lane_ff.lib \
+	    $(HANDOFF)/$(1)/
 	for corner in $(HANDOFF_CORNERS); do \
-	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) RESULTS_DIR=$(TOP) LANE_LEF=$(LANE_VIEWS)/sdm_lane.lef \
-	    LANE_LIB=$(LANE_VIEWS)/sdm_lane_$$(echo $$corner | tr A-Z a-z).lib \
-	    $(PNR_RUN) -log $(HANDOFF)/views_$$corner.log flow/top/handoff.tcl || exit 1; \
+	    CORNER=$$$$corner HANDOFF_DIR=$(HANDOFF)/$(1) RESULTS_DIR=$(3) LANE_LEF=$(2)/views/sdm_lane.lef \
+	    LANE_LIB=$(2)/views/sdm_lane_$$$$(echo $$$$corner | tr A-Z a-z).lib \
+	    $(PNR_RUN) -log $(HANDOFF)/$(1)/views_$$$$corner.log flow/top/handoff.tcl || exit 1; \
 	done
-	for level in sdm_top sdm_lane; do \
+	for level in top lane; do \
+	    folder=$$$$([ $$$$level = top ] && echo $(3) || echo $(2)); \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        spef=$(BUILD)/$$level/signoff/parasitics/$$corner.spef; \
-	        test -s $$spef || { echo "no sign-off parasitics at $$spef: run make $$level-signoff first"; exit 1; }; \
-	        cp $$spef $(HANDOFF)/$${level}_$$(echo $$corner | tr A-Z a-z).spef; \
+	        spef=$$$$folder/signoff/parasitics/$$$$corner.spef; \
+	        test -s $$$$spef || { echo "no sign-off parasitics at $$$$spef: run its whole sign-off first"; exit 1; }; \
+	        cp $$$$spef $(HANDOFF)/$(1)/sdm_$$$${level}_$$$$(echo $$$$corner | tr A-Z a-z).spef; \
 	    done; \
 	done
-	cat constraints/sdm_top.case_func.sdc constraints/sdm_top.sdc > $(HANDOFF)/sdm_top.func.sdc
-	cat constraints/sdm_top.case_shift.sdc constraints/sdm_top.shift.sdc > $(HANDOFF)/sdm_top.shift.sdc
-	@ls -l $(HANDOFF)
+	cat constraints/sdm_top.case_func.sdc constraints/sdm_top.sdc > $(HANDOFF)/$(1)/sdm_top.func.sdc
+	cat constraints/sdm_top.case_shift.sdc constraints/sdm_top.shift.sdc > $(HANDOFF)/$(1)/sdm_top.shift.sdc
+	cat constraints/sdm_lane.case_func.sdc constraints/sdm_lane.sdc > $(HANDOFF)/$(1)/sdm_lane.func.sdc
+	cat constraints/sdm_lane.case_shift.sdc constraints/sdm_lane.shift.sdc > $(HANDOFF)/$(1)/sdm_lane.shift.sdc
+	@ls $(HANDOFF)/$(1)
+endef
 
-.PHONY: handoff
+$(eval $(call handoff_rule,base,$(LANE),$(TOP)))
+$(eval $(call handoff_rule,eco2,$(ECO2)/sdm_lane,$(ECO2)/sdm_top))
+
+handoff: handoff-base handoff-eco2
+
+.PHONY: handoff handoff-base handoff-eco2
 
 # BUMP SOURCES
 # The sign-off configuration reads the bump source points from a committed copy, so that a clean checkout can

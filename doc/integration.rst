@@ -9,7 +9,11 @@ Outline and views
 
 The block is a rectangle of 102.06 x 515.43 um (52,605 um2) with 8 um channels between its partitions, as R07 in
 ``runs/`` records. Signals use M1 to M7, and M7 is also used over the lanes. The supply is on M7 to M9 and the M9 straps are
-the supply pins. ``make handoff`` writes the views into ``build/handoff/``:
+the supply pins. Both engineering changes keep the outline, the pins and the clock tree.
+
+``make handoff`` writes the views of two revisions, each into a folder of its own: ``build/handoff/base/`` for the
+base revision and ``build/handoff/eco2/`` for the revision with both engineering changes (LLR rounding and the
+decision threshold). The files have the same names in both:
 
 .. list-table::
    :header-rows: 1
@@ -17,15 +21,22 @@ the supply pins. ``make handoff`` writes the views into ``build/handoff/``:
    * - View
      - File
    * - Layout
-     - ``sdm_top.gds`` (the lanes' GDS merged in), ``sdm_top.lef`` (abstract)
+     - ``sdm_top.gds`` (the lanes' GDS merged in), ``sdm_top.lef`` (abstract), ``sdm_lane.gds``
+   * - Routed databases
+     - ``sdm_top.odb``, ``sdm_lane.odb`` and their DEF, ``sdm_top.def``, ``sdm_lane.def``
    * - Timing
      - ``sdm_top_ss.lib``, ``sdm_top_tt.lib``, ``sdm_top_ff.lib``, each written in a session of its own
+   * - Lane abstract
+     - ``sdm_lane.lef``, ``sdm_lane_ss.lib``, ``sdm_lane_tt.lib``, ``sdm_lane_ff.lib``
    * - Netlist
      - ``sdm_top.v`` (top) and ``sdm_lane.v`` (the lane, instantiated four times)
    * - Parasitics
      - ``sdm_top_<corner>.spef`` and ``sdm_lane_<corner>.spef`` from the sign-off extraction
    * - Constraints
-     - ``sdm_top.func.sdc`` and ``sdm_top.shift.sdc``
+     - ``sdm_top.func.sdc``, ``sdm_top.shift.sdc``, ``sdm_lane.func.sdc``, ``sdm_lane.shift.sdc``
+
+The routed databases are in the format of the layout tool named in ``tools/README.rst``. The DEF files carry the
+same layouts for other tools.
 
 The fakeram SRAMs are empty cells in the GDS. Their LEF abstract sets the keep-outs that the lanes' wiring respects.
 
@@ -85,3 +96,18 @@ Test
 flops and 51 its ``hclk`` flops. Each chain holds one clock domain, so no lockup latch is needed. The scan flops have
 only an inverted output, so a chain inverts at each flop it passes. ``make scan-shift-top`` shifts a pattern
 through every chain of the final netlists.
+
+Revisions
+---------
+
+The revision with both engineering changes differs from the base at the host registers and at the decision and
+LLR ports, as the Interface specification states in its section on engineering changes:
+
+* LLRs are rounded to nearest after the scaling instead of truncated.
+* ``THRESHOLD`` (0x028, write-only, 12 bits) sets the largest nearest distance, in steps of 32, for which a decision
+  stays valid. ``LOAD`` takes it into the lanes with ``CONFIG``. It is 4095 after either reset, which drops nothing.
+* In the base revision and ECO 1, an access to 0x028 gets an ERROR response, as every unmapped address does.
+  Software that serves both revisions must know which one it drives, because the register can't be probed without
+  that error.
+
+Everything else at the ports, the timing views' budgets and the supply model are the same in both revisions.
