@@ -1,6 +1,6 @@
 --- a/tb/sdm_tb.sv
 +++ b/tb/sdm_tb.sv
-@@ -352,6 +352,7 @@
+@@ -353,6 +353,7 @@
    TableSet table_gs64;
    TableSet table_alt;
    TableSet table_edge;
@@ -8,7 +8,7 @@
    logic [127:0] read_coord [256];
    logic [63:0] read_label [256];
    logic [95:0] vector_words [8192];
-@@ -380,6 +381,12 @@
+@@ -381,6 +382,12 @@
      return {symbol[15:12] ^ 4'h8, symbol[7:4] ^ 4'h8};
    endfunction
  
@@ -21,7 +21,7 @@
    function automatic void demap(input logic [127:0] coord_word, input logic [63:0] label_word,
                                  input logic [15:0] symbol, input int scale,
                                  output bit valid, output logic [15:0] decision,
-@@ -434,14 +441,8 @@
+@@ -435,14 +442,8 @@
          value = 31;
        else if (!tree_used[b][0])
          value = -31;
@@ -38,7 +38,7 @@
        llrs[6*b +: 6] = value[5:0];
      end
    endfunction
-@@ -491,7 +492,7 @@
+@@ -492,7 +493,7 @@
    endfunction
  
    function automatic int read_vectors(string name);
@@ -47,7 +47,7 @@
      int count = count_words(path);
      if (count <= 0 || count > 8192) begin
        fail($sformatf("vectors %s: %s is missing or empty", name, path));
-@@ -530,6 +531,17 @@
+@@ -531,6 +532,17 @@
      $display("vectors %s: %0d checked, %0d differ", name, count, mismatches);
    endfunction
  
@@ -65,8 +65,8 @@
    // SCALE AND OVERRIDE TIMELINES
  
    function automatic void insert_change(ref Change list[$], input Change change);
-@@ -2225,18 +2237,10 @@
-     clock_cycles(40);
+@@ -2272,18 +2284,10 @@
+                      transfer.edge_address, transfer.error, closing_edge));
    endtask
  
 -  task automatic test_edge();
@@ -88,7 +88,7 @@
      while (first < count) begin
        int last = first;
        while (last + 1 < count && vector_words[last + 1][75:64] == vector_words[first][75:64])
-@@ -2253,6 +2257,14 @@
+@@ -2300,6 +2304,14 @@
      end
      traffic(TRAFFIC_OFF, 0);
      clock_cycles(20);
@@ -103,7 +103,7 @@
      status_and_noise();
  
      // The estimator with empty regions and far candidates
-@@ -2263,6 +2275,14 @@
+@@ -2310,6 +2322,14 @@
      traffic(TRAFFIC_UNIFORM, 70);
      clock_cycles(500);
      status_and_noise();
@@ -118,7 +118,7 @@
      traffic(TRAFFIC_OFF, 0);
      clock_cycles(40);
    endtask
-@@ -2849,6 +2869,7 @@
+@@ -2896,6 +2916,7 @@
      table_gs64 = read_tables("gs64");
      table_alt = read_tables("alt");
      table_edge = read_tables("edge");

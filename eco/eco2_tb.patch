@@ -1,6 +1,6 @@
 --- a/tb/sdm_tb.sv
 +++ b/tb/sdm_tb.sv
-@@ -25,6 +25,11 @@
+@@ -26,6 +26,11 @@
    localparam logic [11:0] ADDR_STATUS = 12'h030;
    localparam logic [11:0] ADDR_NOISE = 12'h034;
    localparam logic [11:0] ADDR_HOST = 12'h038;
@@ -12,7 +12,7 @@
  
    localparam logic [1:0] IDLE = 2'b00;
    localparam logic [1:0] BUSY = 2'b01;
-@@ -132,6 +137,7 @@
+@@ -133,6 +138,7 @@
      longint lo;                              // first symbol edge that may see the value
      longint hi;                              // first symbol edge that must see it
      int value;
@@ -20,7 +20,7 @@
    endclass
  
    class CoreReset;
-@@ -170,6 +176,7 @@
+@@ -171,6 +177,7 @@
      Burst burst;
      Change scale_change;
      Change override_change;
@@ -28,7 +28,7 @@
      logic [191:0] staged;
      bit staged_known;
    endclass
-@@ -269,6 +276,8 @@
+@@ -270,6 +277,8 @@
    Change override_changes[$];
    int scale_base;
    int override_base;
@@ -37,7 +37,7 @@
    CoreReset core_resets[$];
    Closure closures[$];
    int generation;
-@@ -284,6 +293,8 @@
+@@ -285,6 +294,8 @@
    bit staging_known [6];
    logic [31:0] config_value;
    bit config_known;
@@ -46,7 +46,7 @@
    bit command_maybe_in_flight;
    int noise_state;
    longint snapshot_first;
-@@ -353,6 +364,9 @@
+@@ -354,6 +365,9 @@
    TableSet table_alt;
    TableSet table_edge;
    TableSet table_round;
@@ -56,7 +56,7 @@
    logic [127:0] read_coord [256];
    logic [63:0] read_label [256];
    logic [95:0] vector_words [8192];
-@@ -447,6 +461,10 @@
+@@ -448,6 +462,10 @@
      end
    endfunction
  
@@ -67,7 +67,7 @@
    function automatic int quotient_of(int mean);
      if (mean == 0)
        return 4095;
-@@ -532,6 +550,48 @@
+@@ -533,6 +551,48 @@
    endfunction
  
    // Worked values of the rounding rule
@@ -116,7 +116,7 @@
    function automatic void check_rounding_rule();
      longint differences[$] = '{1, -1, 5, -5, 61, -61, 63, -63, -64, 1, 1, -1, -1, -13, -12};
      int scales[$] = '{2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2022, 2047, 2049, 2047, 2049, 819, 819};
-@@ -588,6 +648,39 @@
+@@ -589,6 +649,39 @@
      timeline_values(override_changes, override_base, s, first, second, index);
    endfunction
  
@@ -156,7 +156,7 @@
    // Fold changes that no check can reach any more into the base values
    function automatic void prune_timelines(longint s);
      while (scale_changes.size() > 1 && scale_changes[0].hi < s - 2000 && scale_changes[1].hi < s - 2000) begin
-@@ -598,6 +691,12 @@
+@@ -599,6 +692,12 @@
        override_base = override_changes[0].value;
        void'(override_changes.pop_front());
      end
@@ -169,7 +169,7 @@
    endfunction
  
    // CORE RESETS
-@@ -631,6 +730,24 @@
+@@ -632,6 +731,24 @@
          override_changes[i].hi = reset.cut_edge;
      insert_change(scale_changes, new_change(reset.cut_edge, reset.cut_edge, 256));
      insert_change(override_changes, new_change(reset.cut_edge, reset.cut_edge, 0));
@@ -194,7 +194,7 @@
    endfunction
  
    function automatic void core_reset_rose();
-@@ -875,7 +992,8 @@
+@@ -879,7 +996,8 @@
    endfunction
  
    // Bit 0: the region's words match the pins, bit 1: its alternative words do
@@ -204,7 +204,7 @@
      logic [15:0] symbol = history_sym_data[slot_of(s)][16*lane +: 16];
      int region = region_of(symbol);
      int dec_slot = slot_of(s + DECISION_LATENCY);
-@@ -898,7 +1016,8 @@
+@@ -902,7 +1020,8 @@
        else
          demap(tables.alt_coord[region], tables.alt_label[region], symbol, scale, valid, decision, llrs, distance);
        if (see_dec)
@@ -214,7 +214,7 @@
        if (see_llr)
          ok &= (history_llr_data[llr_slot][36*lane +: 36] === llrs);
        if (ok)
-@@ -907,19 +1026,26 @@
+@@ -911,19 +1030,26 @@
      return result;
    endfunction
  
@@ -248,7 +248,7 @@
      end
      if (first_scale == second_scale && result != 0)
        result = 3;
-@@ -956,7 +1082,8 @@
+@@ -960,7 +1086,8 @@
      return "";
    endfunction
  
@@ -258,7 +258,7 @@
      int ambiguous[$];
      bit running;
      int source = -1;
-@@ -991,16 +1118,18 @@
+@@ -995,16 +1122,18 @@
        int distance;
        demap(bursts[source].tables.coord[region], bursts[source].tables.label[region], symbol, first_scale,
              valid, decision, llrs, distance);
@@ -280,7 +280,7 @@
      TableSet tables = bursts[source].tables;
      for (int lane = 0; lane < 4; lane++) begin
        int region = region_of(history_sym_data[slot_of(s)][16*lane +: 16]);
-@@ -1009,7 +1138,7 @@
+@@ -1013,7 +1142,7 @@
        logic [63:0] alt_label_word;
        if (!tables.has_alt[region])
          continue;
@@ -289,7 +289,7 @@
        if (result == 3 || result == 0)
          continue;
        alt_coord_word = tables.alt_coord[region];
-@@ -1020,13 +1149,23 @@
+@@ -1024,13 +1153,23 @@
      end
    endfunction
  
@@ -317,7 +317,7 @@
          logic [15:0] symbol = history_sym_data[slot_of(s)][16*lane +: 16];
          logic [15:0] decision = history_dec_data[dec_slot][16*lane +: 16];
          int delta_i = $signed(symbol[15:8]) - $signed(decision[15:8]);
-@@ -1034,6 +1173,7 @@
+@@ -1038,6 +1177,7 @@
          valid_lanes++;
          distance_sum += delta_i * delta_i + delta_q * delta_q;
        end
@@ -325,7 +325,7 @@
      count_decisions(s, valid_lanes, distance_sum);
    endfunction
  
-@@ -1066,6 +1206,11 @@
+@@ -1070,6 +1210,11 @@
      int scale_index;
      int cached_source[$];
      int cached_result[$];
@@ -337,7 +337,7 @@
  
      apply_resets(s);
      prune_timelines(s);
-@@ -1091,6 +1236,7 @@
+@@ -1095,6 +1240,7 @@
  
      // Every start of the bursts in doubt that agrees with the pins
      scale_values(s, scale_first, scale_second, scale_index);
@@ -345,7 +345,7 @@
      prepare_classes(s, ambiguous);
      foreach (ambiguous[n])
        classes_seen.push_back(0);
-@@ -1107,11 +1253,16 @@
+@@ -1111,11 +1257,16 @@
              if (cached_source[n] == source)
                found = n;
            if (found < 0) begin
@@ -363,7 +363,7 @@
          end
          if (result != 0) begin
            survivors++;
-@@ -1128,9 +1279,9 @@
+@@ -1132,9 +1283,9 @@
      end while (next_combination(ambiguous));
  
      if (survivors == 0) begin
@@ -375,7 +375,7 @@
          dec_loaded_edge = dec_edge;
          llr_loaded_edge = llr_edge;
        end
-@@ -1160,10 +1311,26 @@
+@@ -1164,10 +1315,26 @@
          fail($sformatf("the scale went back to %0d at the symbol sampled at edge %0d after %0d was in use",
                         scale_first, s, scale_second));
      end
@@ -404,7 +404,7 @@
    endfunction
  
    // HOST REGISTER CHECKS
-@@ -1261,7 +1428,7 @@
+@@ -1265,7 +1432,7 @@
      if (transfer.size != 3'b010 || transfer.address[1:0] != 2'b00)
        return KIND_BAD;
      case (transfer.address)
@@ -413,7 +413,7 @@
          return KIND_REGISTER;
        ADDR_COMMIT, ADDR_COPY, ADDR_LOAD:
          return transfer.write ? KIND_COMMAND : KIND_REGISTER;
-@@ -1312,6 +1479,10 @@
+@@ -1316,6 +1483,10 @@
            transfer.scale_change = new_change(transfer.edge_address - LLR_LATENCY, FAR, config_value[11:0]);
            insert_change(scale_changes, transfer.scale_change);
          end
@@ -424,7 +424,7 @@
        end
        ADDR_COMMIT: begin
          transfer.staged = {staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
-@@ -1346,8 +1517,12 @@
+@@ -1350,8 +1521,12 @@
              drop_change(scale_changes, transfer.scale_change);
            if (transfer.override_change != null)
              drop_change(override_changes, transfer.override_change);
@@ -437,7 +437,7 @@
          end
        end
        ADDR_COMMIT:
-@@ -1412,6 +1587,13 @@
+@@ -1416,6 +1591,13 @@
          end else if (transfer.address == ADDR_CONFIG) begin
            config_value = transfer.data;
            config_known = 1;
@@ -451,7 +451,7 @@
          end
          command_maybe_in_flight = 0;
          return;
-@@ -1424,7 +1606,7 @@
+@@ -1428,7 +1610,7 @@
          ADDR_CONFIG:
            if (config_known && (read_data[16] !== config_value[16] || read_data[11:0] !== config_value[11:0]))
              fail($sformatf("CONFIG reads %h, %h was written", read_data, config_value));
@@ -460,7 +460,7 @@
            if (read_data !== '0)
              fail($sformatf("write-only register at %h reads %h", transfer.address, read_data));
          ADDR_HOST:
-@@ -1467,6 +1649,8 @@
+@@ -1471,6 +1653,8 @@
            transfer.override_change.hi = smaller(transfer.override_change.hi, transfer.edge_end + 1);
          if (transfer.scale_change != null)
            transfer.scale_change.hi = smaller(transfer.scale_change.hi, transfer.edge_end + 1);
@@ -469,7 +469,7 @@
        end
        ADDR_COMMIT: begin
          if (!transfer.staged_known)
-@@ -1489,6 +1673,30 @@
+@@ -1493,6 +1677,30 @@
      endcase
    endfunction
  
@@ -500,7 +500,7 @@
    // A transfer that hresetn cut off
    function automatic void abort_transfer(Transfer transfer);
      transfer.aborted = 1;
-@@ -1500,7 +1708,7 @@
+@@ -1504,7 +1712,7 @@
      case (kind_of(transfer))
        KIND_COMMAND:
          if (transfer.address == ADDR_LOAD)
@@ -509,7 +509,7 @@
          else
            command_in_doubt(transfer, 0, edge_count + 16);
        KIND_REGISTER:
-@@ -1508,6 +1716,8 @@
+@@ -1512,6 +1720,8 @@
            staging_known[transfer.address[4:2]] = 0;
          else if (transfer.write && transfer.address == ADDR_CONFIG)
            config_known = 0;
@@ -518,7 +518,7 @@
        default: ;
      endcase
    endfunction
-@@ -1711,6 +1921,8 @@
+@@ -1715,6 +1925,8 @@
          low_edges++;
          if (low_edges < 16)
            reset_readyout[low_edges] = sampled_readyout;
@@ -527,7 +527,7 @@
          if (low_edges >= 4 && sampled_readyout !== 1'b1)
            fail($sformatf("hreadyout is %b with hresetn low for %0d edges", sampled_readyout, low_edges));
        end else begin
-@@ -1963,6 +2175,33 @@
+@@ -1967,6 +2179,33 @@
      command(1, ADDR_LOAD, $urandom, transfer);
    endtask
  
@@ -561,11 +561,10 @@
    task automatic clock_cycles(int count);
      repeat (count)
        @(posedge clk);
-@@ -2233,6 +2472,17 @@
-     load_config(0, $urandom_range(4095));
+@@ -2238,6 +2477,17 @@
      clock_cycles(700);
      status_and_noise();
-+
+ 
 +    // Decisions that the threshold drops still reach the estimator
 +    host_write(ADDR_THRESHOLD, 0);
 +    load_config(0, 0);
@@ -576,10 +575,11 @@
 +    load_config(0, 0);
 +    clock_cycles(600);
 +    status_and_noise();
-     traffic(TRAFFIC_OFF, 0);
-     clock_cycles(40);
-   endtask
-@@ -2259,6 +2509,29 @@
++
+     // Override on when a window closes and off before its quotient is due: the override scale stays
+     load_config(1, 5);
+     close_window_before_load(0);
+@@ -2306,6 +2556,29 @@
      clock_cycles(20);
    endtask
  
@@ -609,7 +609,7 @@
    task automatic test_edge();
      traffic(TRAFFIC_UNIFORM, 100);
      power_up(60, 10);
-@@ -2283,6 +2556,18 @@
+@@ -2330,6 +2603,18 @@
      copy_tables();
      drive_vectors("round");
      status_and_noise();
@@ -628,7 +628,7 @@
      traffic(TRAFFIC_OFF, 0);
      clock_cycles(40);
    endtask
-@@ -2291,10 +2576,11 @@
+@@ -2338,10 +2623,11 @@
      Transfer transfers[$];
      Transfer transfer;
      logic [2:0] sizes[$] = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b101, 3'b110, 3'b111};
@@ -642,7 +642,7 @@
  
      traffic(TRAFFIC_UNIFORM, 100);
      power_up(60, 10);
-@@ -2308,7 +2594,7 @@
+@@ -2355,7 +2641,7 @@
      // Back-to-back writes and reads
      for (int n = 0; n < 80; n++) begin
        if ($urandom_range(1))
@@ -651,7 +651,7 @@
        else
          transfers.push_back(queue_transfer(0, readable[$urandom_range(readable.size() - 1)], '0));
      end
-@@ -2387,7 +2673,7 @@
+@@ -2434,7 +2720,7 @@
        else
          void'(queue_transfer(0, ADDR_STATUS, '0));
        void'(queue_transfer(0, ADDR_HOST, '0));
@@ -660,7 +660,7 @@
        transfer = queue_transfer(0, ADDR_HOST, '0);
        wait_transfer(transfer);
        if (round == 0)
-@@ -2395,11 +2681,15 @@
+@@ -2442,11 +2728,15 @@
      end
      copy_tables();
  
@@ -677,7 +677,7 @@
      status_and_noise();
      clock_cycles(200);
      traffic(TRAFFIC_OFF, 0);
-@@ -2495,6 +2785,53 @@
+@@ -2542,6 +2832,53 @@
      copy_tables();
      clock_cycles(300);
      status_and_noise();
@@ -731,7 +731,7 @@
      traffic(TRAFFIC_OFF, 0);
      clock_cycles(40);
    endtask
-@@ -2589,6 +2926,42 @@
+@@ -2636,6 +2973,42 @@
        @(posedge hclk);
      recover_core(1, 1 + $urandom_range(4000));
      clock_cycles(300);
@@ -774,7 +774,7 @@
      traffic(TRAFFIC_OFF, 0);
      clock_cycles(40);
      status_and_noise();
-@@ -2723,6 +3096,51 @@
+@@ -2770,6 +3143,51 @@
      status_and_noise();
    endtask
  
@@ -826,7 +826,7 @@
    // RUN
  
    task automatic finish_run();
-@@ -2808,6 +3226,9 @@
+@@ -2855,6 +3273,9 @@
      shadow = new();
      scale_base = 256;
      override_base = 0;
@@ -836,7 +836,7 @@
      generation = 0;
      window_count = 0;
      window_sum = 0;
-@@ -2870,6 +3291,8 @@
+@@ -2917,6 +3338,8 @@
      table_alt = read_tables("alt");
      table_edge = read_tables("edge");
      table_round = read_tables("eco1/round");
@@ -845,7 +845,7 @@
  
      // Symbols from the first edge on
      if (test_name == "powerup" || test_name == "min_resets") begin
-@@ -2899,6 +3322,7 @@
+@@ -2946,6 +3369,7 @@
        "host_reset": test_host_reset();
        "handshake": test_handshake();
        "min_resets": test_min_resets();

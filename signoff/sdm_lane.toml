@@ -14,6 +14,14 @@ model = ["tb/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# The top's bench cannot reach the lane's own reset of its valid registers, since the top holds tbl_busy through
+# every core reset and keeps rst_n low for 48 cycles. This bench drives the lane's ports alone, with tbl_busy low
+# and resets of 1 to 12 cycles in a full stream.
+[[extra_bench]]
+top = "sdm_lane_tb"
+files = ["tb/fakeram_256x128.sv", "tb/fakeram_256x64.sv", "tb/sdm_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sdm_lane.case_func.sdc", "constraints/sdm_lane.sdc"]

@@ -7,6 +7,7 @@ module sdm_tb;
   localparam longint FAR = 64'sd1 << 60;
   localparam int BURST_DROPS = 258;
   localparam int SCALE_DELAY = 17;
+  localparam int CLOSE_DELAY = 11;           // closing symbol to the edge at which the estimator closes the window
   localparam int WINDOW_SIZE = 1024;
   localparam int DECISION_LATENCY = 9;
   localparam int LLR_LATENCY = 12;
@@ -716,10 +717,13 @@ module sdm_tb;
       last_closure_edge = s;
       if (cut_between(s, s + SCALE_DELAY))
         return;
-      foreach (override_changes[i])
-        if (override_changes[i].lo <= s + SCALE_DELAY && override_changes[i].hi > s)
-          fail($sformatf("bench: a LOAD overlapped the end of the window closed by the symbol at edge %0d", s));
+      // A window closed with the override on never loads its quotient, so a LOAD that starts after the close
+      // cannot change the scale it leaves
       override_values(s, first, second, index);
+      foreach (override_changes[i])
+        if (override_changes[i].lo <= s + SCALE_DELAY && override_changes[i].hi > s &&
+            !(first == 1 && index < 0 && override_changes[i].lo >= s + CLOSE_DELAY))
+          fail($sformatf("bench: a LOAD overlapped the end of the window closed by the symbol at edge %0d", s));
       if (first == 0)
         insert_change(scale_changes, new_change(s + SCALE_DELAY, s + SCALE_DELAY, quotient_of(mean)));
     end
@@ -2221,8 +2225,51 @@ module sdm_tb;
     load_config(0, $urandom_range(4095));
     clock_cycles(700);
     status_and_noise();
+
+    // Override on when a window closes and off before its quotient is due: the override scale stays
+    load_config(1, 5);
+    close_window_before_load(0);
+    traffic(TRAFFIC_OFFSET, 100);
+    clock_cycles(60);
+    status_and_noise();
+    clock_cycles(100);
+    status_and_noise();
     traffic(TRAFFIC_OFF, 0);
     clock_cycles(40);
+  endtask
+
+  // Fills the open window to three decisions short with exact points, closes it with one symbol and sends
+  // CONFIG and LOAD so that the override changes after the close and before the quotient would load
+  task automatic close_window_before_load(bit enable);
+    Transfer transfer;
+    longint closing_edge;
+
+    traffic(TRAFFIC_OFFSET, 0);
+    offset_i = 0;
+    offset_q = 0;
+    clock_cycles(30);
+    host_write(ADDR_CONFIG, ($urandom & 32'hFFFE_F000) | (32'(enable) << 16) | 32'($urandom_range(4095)));
+    repeat ((WINDOW_SIZE - 1 - window_count) / 4) begin
+      oneshot_request = 1;
+      @(posedge clk);
+      #0.2;
+    end
+    clock_cycles(20);
+    if (window_count + 4 < WINDOW_SIZE)
+      fail($sformatf("bench: the window holds %0d decisions before the closing symbol", window_count));
+
+    @(posedge hclk);
+    oneshot_request = 1;
+    @(posedge clk);
+    #0.2;
+    closing_edge = oneshot_edge;
+    clock_cycles(9);
+    transfer = queue_transfer(1, ADDR_LOAD, $urandom);
+    wait_transfer(transfer);
+    if (transfer.error || transfer.edge_address < closing_edge + CLOSE_DELAY ||
+        transfer.edge_address > closing_edge + CLOSE_DELAY + 3)
+      fail($sformatf("bench: LOAD at edge %0d, response %b, for the window closed by the symbol at edge %0d",
+                     transfer.edge_address, transfer.error, closing_edge));
   endtask
 
   task automatic test_edge();
