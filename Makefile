@@ -189,7 +189,7 @@ sdm_lane-routed-picture: $(LANE)/final.def
 
 # A whole run takes about 15 minutes and much memory, so only one should run on the machine at a time.
 sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
-	signoff run signoff/sdm_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE)/signoff
+	signoff run signoff/sdm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LANE)/signoff
 
 .PHONY: sdm_lane-cts sdm_lane-route sdm_lane-final sdm_lane-gds sdm_lane-views sdm_lane-routed-picture \
     sdm_lane-signoff
@@ -262,7 +262,7 @@ sdm_top-routed-picture: $(TOP)/final.def
 # The levels check needs the lane's own whole run on the same GDS, so that run comes first. One run at a time on
 # the machine, since a whole run takes much memory.
 sdm_top-signoff: $(TOP)/final.def $(TOP)/final.gds $(TOP_ROUTED_VIEWS) $(LANE)/final.gds
-	signoff run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) --out $(TOP)/signoff
+	signoff run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP)/signoff
 
 .PHONY: sdm_top-cts sdm_top-route sdm_top-final sdm_top-gds sdm_top-routed-picture sdm_top-signoff
 
@@ -433,6 +433,8 @@ four-state-top-gates:
 FLAT = $(BUILD)/flat
 SIGNOFF_LIMIT ?= 10800
 SIGNOFF_JOBS ?= 8
+# make signoff SIGNOFF_FLAGS=--release holds every whole run to the release bars, with nothing open.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build lane-signoff+eco1-lane-signoff+eco2-lane-signoff \
     top-signoff+eco1-top-signoff+eco2-top-signoff \
     flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share vt-share-final floorplan-lane floorplan-top \
@@ -721,7 +723,7 @@ sdm_lane_$(1)-equiv: $(BUILD)/$(1)/sdm_lane/final.v $(BUILD)/$(1)/sdm_lane/synth
 # A whole run takes about 18 minutes and much memory, so only one should run on the machine at a time.
 sdm_lane_$(1)-signoff: $(BUILD)/$(1)/sdm_lane/final.def $(BUILD)/$(1)/sdm_lane/final.gds $(BUILD)/$(1)/sdm_lane/synth.v \
     $(2)/final.def
-	signoff run signoff/sdm_lane_$(1).toml -j $$(SIGNOFF_JOBS) --out $(BUILD)/$(1)/sdm_lane/signoff
+	signoff run signoff/sdm_lane_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(BUILD)/$(1)/sdm_lane/signoff
 
 .PHONY: $(addprefix sdm_lane_$(1)-,edits route final gds views count equiv signoff)
 endef
@@ -769,7 +771,7 @@ sdm_top_$(1)-count: $(TOP)/final.def $(BUILD)/$(1)/sdm_top/final.def
 # The levels check needs the lane's own whole run to have passed first. One whole run at a time on the machine.
 sdm_top_$(1)-signoff: $(BUILD)/$(1)/sdm_top/final.def $(BUILD)/$(1)/sdm_top/final.gds $(BUILD)/$(1)/sdm_top/synth.v \
     $(call eco_lane_views,$(BUILD)/$(1))
-	signoff run signoff/sdm_top_$(1).toml -j 8 --out $(BUILD)/$(1)/sdm_top/signoff
+	signoff run signoff/sdm_top_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(BUILD)/$(1)/sdm_top/signoff
 
 .PHONY: $(addprefix sdm_top_$(1)-,route final gds count signoff)
 endef
