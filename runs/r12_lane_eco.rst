@@ -1,4 +1,4 @@
-R11 Lane ECO layout stages
+R12 Lane ECO layout stages
 ==========================
 
 Both functional changes of the lane are made on routed databases and keep the base layout. ECO 1 rounds the LLR to

@@ -16,6 +16,42 @@ sdm_lane,setup_slack_ns,0.026535
 sdm_lane,synth_cells,15759
 sdm_lane,timed_endpoints,15796
 sdm_lane,wire_length_um,87803
+sdm_lane_eco1,bench_decision_latency,9
+sdm_lane_eco1,bench_llrs_per_cycle,24
+sdm_lane_eco1,bench_stream_end_ns,12133.1
+sdm_lane_eco1,bench_stream_start_ns,9047.8
+sdm_lane_eco1,bench_symbols_per_cycle,4
+sdm_lane_eco1,cell_area_um2,2910.15
+sdm_lane_eco1,core_area_um2,8278.01
+sdm_lane_eco1,die_area_um2,8874.63
+sdm_lane_eco1,eco_added_moved_pct,0.411347
+sdm_lane_eco1,excepted_endpoints,0
+sdm_lane_eco1,exceptions,2
+sdm_lane_eco1,hold_slack_ns,0.007873
+sdm_lane_eco1,period_ns,0.888889
+sdm_lane_eco1,power_mw,20.5392
+sdm_lane_eco1,setup_slack_ns,0.026606
+sdm_lane_eco1,synth_cells,15763
+sdm_lane_eco1,timed_endpoints,15796
+sdm_lane_eco1,wire_length_um,88390.2
+sdm_lane_eco2,bench_decision_latency,9
+sdm_lane_eco2,bench_llrs_per_cycle,24
+sdm_lane_eco2,bench_stream_end_ns,12133.1
+sdm_lane_eco2,bench_stream_start_ns,9047.8
+sdm_lane_eco2,bench_symbols_per_cycle,4
+sdm_lane_eco2,cell_area_um2,2921.89
+sdm_lane_eco2,core_area_um2,8278.01
+sdm_lane_eco2,die_area_um2,8874.63
+sdm_lane_eco2,eco_added_moved_pct,0.473505
+sdm_lane_eco2,excepted_endpoints,0
+sdm_lane_eco2,exceptions,2
+sdm_lane_eco2,hold_slack_ns,0.007652
+sdm_lane_eco2,period_ns,0.888889
+sdm_lane_eco2,power_mw,20.5608
+sdm_lane_eco2,setup_slack_ns,0.02655
+sdm_lane_eco2,synth_cells,15802
+sdm_lane_eco2,timed_endpoints,15844
+sdm_lane_eco2,wire_length_um,89645.6
 sdm_top,bench_decision_latency,9
 sdm_top,bench_llrs_per_cycle,24
 sdm_top,bench_stream_end_ns,12133.1
@@ -34,3 +70,22 @@ sdm_top,setup_slack_ns,0.033114
 sdm_top,synth_cells,2100
 sdm_top,timed_endpoints,5913
 sdm_top,wire_length_um,171643
+sdm_top_eco2,bench_decision_latency,9
+sdm_top_eco2,bench_llrs_per_cycle,24
+sdm_top_eco2,bench_stream_end_ns,12133.1
+sdm_top_eco2,bench_stream_start_ns,9047.8
+sdm_top_eco2,bench_symbols_per_cycle,4
+sdm_top_eco2,cell_area_um2,791.169
+sdm_top_eco2,core_area_um2,52050.2
+sdm_top_eco2,die_area_um2,52604.8
+sdm_top_eco2,eco_cells_pct,1.77427
+sdm_top_eco2,excepted_endpoints,1282
+sdm_top_eco2,exceptions,15
+sdm_top_eco2,hold_slack_ns,0.008482
+sdm_top_eco2,max_delays_ns,10.8889
+sdm_top_eco2,period_ns,0.888889
+sdm_top_eco2,power_mw,99.5583
+sdm_top_eco2,setup_slack_ns,0.039533
+sdm_top_eco2,synth_cells,2120
+sdm_top_eco2,timed_endpoints,6085
+sdm_top_eco2,wire_length_um,179968

@@ -1,0 +1,89 @@
+# The bump sources are written by the power grid script at each floorplan; the rebuilt check below holds this
+# committed copy to that output, so it always matches the M9 straps.
+include = ["signoff/sdm_top.limits.toml", "signoff/sdm_top.sources.toml"]
+design = "build/eco1/src/design.json"
+
+[vars]
+lane = "build/eco1/sdm_lane"
+
+[files]
+synth = "build/eco1/sdm_top/synth.v"
+def = "build/eco1/sdm_top/final.def"
+gds = "build/eco1/sdm_top/final.gds"
+
+[[rebuilt]]
+committed = "signoff/sdm_top.sources.toml"
+built = "build/sdm_top/power_sources.toml"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco1/src/tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco1/src/tb/fakeram_256x64.sv"]
+
+# The hardened lane, placed four times: its routed abstract, its GDS, a timing view per corner, each written in
+# a session of its own, and its own whole run on that GDS. Its RTL stands in design.json.
+[[macro]]
+name = "sdm_lane"
+lef = "$lane/views/sdm_lane.lef"
+gds = "$lane/final.gds"
+report = "$lane/signoff/report.json"
+
+[macro.lib]
+slow = "$lane/views/sdm_lane_ss.lib"
+typical = "$lane/views/sdm_lane_tt.lib"
+fast = "$lane/views/sdm_lane_ff.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdm_top.case_func.sdc", "constraints/sdm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdm_top.case_shift.sdc", "constraints/sdm_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, the top's chains 48 to 51 are stitched after the first placement, and every scan output then reaches its port through an AND with scan_en; the RTL ties the top's scan outputs low and leaves scan_in[51:48] unread"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes a transfer on htrans[1] alone; bit 0 tells SEQ from NONSEQ and BUSY from IDLE, which a slave of single-word accesses does not need"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.ack"]
+reason = "the four-phase command handshake: the request crosses into clk and the acknowledge back into hclk, each through an sdm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through u_core_reset, whose first two flops take it on their asynchronous resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_sync_n"]
+reason = "the core's synchronized reset reaches the hclk side only through u_cdc.u_core_reset_sync, so that the host withdraws a command while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.g_stage[*].value", "u_ahb.region", "u_ahb.config_scale", "u_ahb.config_enable", "u_cdc.code"]
+reason = "host registers that hold still from the request to the acknowledge; the core takes them only on a command that u_cdc.u_request_sync has raised"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot_*"]
+reason = "the core loads the snapshot only on a snapshot command and holds it until the next; the host loads it into hrdata and noise only once u_cdc.u_ack_sync shows the acknowledge"
+
+# ENGINEERING CHANGE
+# ECO 1 changes only the lane. This configuration serves the function checks of the revision (bench, coverage,
+# mutants on the ECO 1 RTL). Its top is the base's routed top, whose DEF the ECO 1 stage writes again byte for
+# byte, and sign-off refuses a frozen start that equals the final layout, so there is no [frozen] table and no
+# whole run here: make sdm_top_eco1-count compares the two layouts instead.
