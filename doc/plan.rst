@@ -34,7 +34,7 @@ Levels and units
      - ``sdm_ahb_slave``, ``sdm_host_cdc``, ``sdm_table_store``, ``sdm_noise_est``
 
 The wrappers ``sdm_sram_coord``, ``sdm_sram_label``, ``sdm_sync``, ``sdm_reset_sync`` and ``sdm_clock_gate`` are
-shared. The design has 79,200 placed cells and 10 SRAMs (Derived sizes below). The requirements estimate about
+shared. The design has about 81,000 placed cells and 10 SRAMs (Derived sizes below). The requirements estimate about
 98,000, and our first plan took 22,000 a lane and 10,000 in the top from that estimate.
 
 K, the number of candidates per region, is a parameter of ``sdm_lane`` with default 8 and a range of 6 to 8. The SRAM
@@ -184,8 +184,10 @@ Budgets
   flip-chip bumps, each rail's bumps 50 um apart, modelled as source points on the M9 straps under each bump.
 * SLVT: at most 35% of cells.
 * ECO: fewer than 2% of each partition's instances added or moved. An instance is every cell of the routed database
-  except fill, decap and tap cells, which carry no logic. The signed-off layouts have 18,342 in a lane and 5,826 in
-  the top (R06, R08), so each ECO may add or move 366 cells in the lane and 116 in the top.
+  except fill, decap and tap cells, which carry no logic; the SRAMs and the lane macros count. The signed-off base
+  layouts with the ``sym_valid`` budget have 18,721 in a lane and 6,093 in the top (R10, counted by
+  ``scripts/eco_count.py``), so each change may add or move 374 cells in the lane and 121 in the top. Each change
+  counts against its own start, so ECO 2's lane allowance is 375 of ECO 1's 18,798.
 
 Test and ECO provisions
 -----------------------
@@ -264,7 +266,9 @@ minimum trees and the eight distance units, which K = 8 already sizes to their l
 * Top: the lane die, two 4.99 um side margins and whole sites give a width of 102.06 um. Four lanes, four 8 um
   channels, the 92 um strip and a 5 um south margin for the scan port buffers give a height of 515.43 um. The die is
   102.06 x 515.43 um (52,605 um2). With channels of 12 um, the largest allowed, it would be 16 um taller.
-* Placed cells: 18,342 a lane and 5,826 in the top, 79,194 in all, with 10 SRAMs (R06, R08).
+* Placed cells: 18,721 a lane and 6,093 in the top, counting every instance but fill, decap and tap cells, with the
+  SRAMs and the four lane instances, so 80,973 in all with 10 SRAMs (R10). R06 and R08 counted 18,342 and 5,826, before
+  the ``sym_valid`` budget rebuilt both levels (R10).
 
 
 Engineering changes
@@ -316,7 +320,7 @@ threshold, a load strobe and a clear on ``spare_in``:
 The host register is not cleared by ``hresetn``, because ``LOAD`` may be reading it (SR-2). It is set to 4095
 while the core is in reset as seen on ``hclk``, when no command can run.
 
-Budgets for each change: added plus moved cells under 2% of the partition's instances (366 in the lane and 116
+Budgets for each change: added plus moved cells under 2% of the partition's instances (374 in the lane and 121
 in the top), counted against the change's own start database. New flops join existing clock leaf nets and scan
 chains. The clock tree, the existing placement, the pins and the outline stay as they are, and each change's
 sign-off configuration lists what moved under its ``[frozen]`` table.

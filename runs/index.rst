@@ -108,6 +108,46 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 2,877 (lane), 767 (top's own cells)
      - ``r09_base_signoff.rst``
+   * - R10
+     - both
+     - lane budget of its own for ``sym_valid``; SIGNOFF PASS at both levels (recorded)
+     - +26.5 (lane), +33.1 (top); flat +35.0
+     - 0
+     - +7.8 (lane), +8.1 (top); flat +7.8
+     - 0
+     - 0
+     - 2,903 (lane), 776 (top's own cells)
+     - ``r10_sym_valid.rst``
+   * - R11
+     - both
+     - bench, coverage and mutants: three surviving control mutants killed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r11_bench_mutants.rst``
+   * - R12
+     - lane
+     - ECO 1 and ECO 2 layout stages, SIGNOFF PASS each (recorded)
+     - +26.6 (ECO 1), +26.6 (ECO 2)
+     - 0
+     - +7.9 (ECO 1), +7.7 (ECO 2)
+     - 0
+     - 0
+     - 2,910 (ECO 1), 2,922 (ECO 2)
+     - ``r12_lane_eco.rst``
+   * - R13
+     - top
+     - ECO 2 layout stage, SIGNOFF PASS (recorded); ECO 1 top equal to the base
+     - +39.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 791 (own cells)
+     - ``r13_top_eco.rst``
 
 RTL freeze
 ----------
