@@ -317,7 +317,7 @@ ci-four-state:
 	$(MAKE) --no-print-directory four-state
 
 # The revisions' benches on their patched sources, without coverage and mutants, which make signoff runs.
-ci-eco-function: $(ECO1)/src/design.json $(ECO2)/src/design.json
+ci-eco-function: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json
 	signoff run signoff/sdm_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/eco1_function
 	signoff run signoff/sdm_top_eco2.toml --only lock,design,bench -j $(THREADS) --out $(CI)/eco2_function
 
