@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
-A second pass over the plan and the requirements added three cases on the host crossing and the resets. Each row
+A second pass over the plan and the requirements added three cases on the host crossing and the resets. The two
+engineering changes changed the architecture, so their plan had the same review before any layout work (ER-1 to
+ER-10). Each row
 gives the failing case, its severity, the fix, and the test or run that covers it. The result column names the run
 that last exercised it.
 
@@ -98,3 +100,72 @@ that last exercised it.
        ``hresetn`` and its synchronized copy are both low.
      - the sign-off crossings check of the top (passes in R05 after the test-mode bypass left the synchronized
        resets), and the reset edge counts in ``test=core_reset`` and ``test=host_reset``; pass
+   * - ER-1
+     - ECO 1 as first planned (product bit 11 carried to stage 12, an incrementer before the saturation) copies the
+       saturation logic of all six LLRs: 425 cells against the lane's 2% of 366.
+     - high
+     - 2^11 is added to the multiplier's correction row instead, so the product leaving the multiplier is rounded
+       and stages 11 and 12 are unchanged. Exact for all 2^30 pairs of difference and scale.
+     - R12, R14: 77 cells added and none moved in the lane, of 374; ``make sdm_lane_eco1-equiv`` proves it
+       equivalent; passes
+   * - ER-2
+     - ECO 2 in the top copied the rebuilt AHB read mux (about 100 cells) and a new clock gate: over the top's 116.
+     - high
+     - ``THRESHOLD`` is write-only, so the read mux is unchanged; its flops take a load enable on an existing
+       ``hclk`` leaf instead of a new clock gate.
+     - R13, R14: 108 cells added (64 copied, 28 trunk buffers and repeaters, 16 hold buffers) and none moved, of
+       121; passes
+   * - ER-3
+     - The raw ``hresetn`` into a ``clk`` synchronizer falls under the one-period crossing bound with its 1,125 ps
+       input delay, and fails by 261 ps.
+     - high
+     - the clear is taken from the ``hclk`` domain's synchronized ``hresetn`` (a flop), so the existing crossing
+       bound holds and no constraint changes.
+     - R14: ECO 2 top sign-off ``slack`` and ``crossings`` pass
+   * - ER-4
+     - ``hresetn`` resetting ``THRESHOLD`` changes data that a ``LOAD`` in flight may be reading (SR-2); the lanes'
+       clear wins that race only while ``clk`` runs above about 800 MHz.
+     - medium
+     - ``THRESHOLD`` is not reset by ``hresetn``; it holds 4095 while the core is in reset as seen on ``hclk``, when
+       no command can run. ``hresetn`` clears only the lanes' copy, through the synchronized clear.
+     - ECO 2 bench ``test=host_reset``, ``test=core_reset`` and ``test=threshold``; pass in R14
+   * - ER-5
+     - ``LOAD`` also applies ``CONFIG``, which has no reset, so software that only sets the threshold loads an
+       arbitrary override.
+     - medium
+     - none in hardware: the specification states that ``LOAD`` always takes ``CONFIG``, and the host writes
+       ``CONFIG`` before any ``LOAD``, as the base revision already requires.
+     - Interface specification, Engineering changes; the ECO 2 bench loads ``CONFIG`` with every ``LOAD``
+   * - ER-6
+     - New flops on an ungated ``clk`` leaf that also clocks port registers move that leaf's arrival and can break
+       FF hold on the symbol inputs.
+     - medium
+     - each new flop joins the clock leaf net nearest to it, and the clock check and FF hold are rerun on the ECO
+       layouts.
+     - R12, R14: at most three new flops a leaf; ECO 2 lane port skew and FF hold (+7.7 ps) pass
+   * - ER-7
+     - Ties round toward plus infinity for both signs, so the LLRs are not symmetric at ties (+0.5 gives +1, -0.5
+       gives 0), about one LLR in sixteen at scale 256.
+     - medium
+     - kept and stated with worked values in the specification. Half away from zero needs one more flop per LLR and
+       rules out the constant of ER-1. The choice rests on the FEC team's acceptance, which this project cannot
+       record.
+     - model tests and ECO 1 bench ties of both signs pass; the FEC team's acceptance stays open
+   * - ER-8
+     - The first patches changed only the RTL, so the bench and the model still truncate and the ECO 2 behaviour has
+       no test.
+     - high
+     - the specification came first; the model takes the revision; ``eco/`` holds bench patches with directed tests
+       of both changes.
+     - R14: bench, coverage (100% of lines and branches) and mutants of both revisions pass
+   * - ER-9
+     - The threshold's unit (32 distance units a step) is coarse at small errors.
+     - low
+     - kept, because 12 bits must cover distances up to 130,050 with 4095 dropping nothing; stated in the
+       specification.
+     - Interface specification, Engineering changes
+   * - ER-10
+     - Software serving both revisions can only find ``THRESHOLD`` by taking an ERROR response on the base.
+     - low
+     - none in hardware; the integration notes say so.
+     - Integration notes, Revisions

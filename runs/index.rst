@@ -148,6 +148,16 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 791 (own cells)
      - ``r13_top_eco.rst``
+   * - R14
+     - both, base and ECO 2
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at ``7032d08``, 33 of 33 steps
+     - +26.5 / +26.6 (lane), +33.1 / +39.5 (top); flat +35.0 / +32.3
+     - 0
+     - +7.8 / +7.7 (lane), +8.1 / +8.5 (top); flat +7.8 / +6.3
+     - 0
+     - 0
+     - 2,903 / 2,922 (lane), 776 / 791 (top)
+     - ``r14_release.rst``
 
 RTL freeze
 ----------

@@ -10,46 +10,54 @@ that are copied into all lanes in one burst, and the noise estimator that sets t
 
 ## Status
 
-The base revision is signed off at commit `92ed496`: one `make signoff` from a clean checkout rebuilt both levels
-to GDS, gave SIGNOFF PASS at the lane and at the top, and the project's own checks (flat timing of the whole die,
-port-register skew, scan shift through all 52 chains, the four-state reset run, SLVT share, floorplan check)
-passed on those layouts (R09, 33.5 minutes). Its figures equal those of R06 (lane) and R08 (top). RTL is frozen at
-commit `eaeed4f`.
+Release 1.0 is commit `7032d08`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout rebuilt every
+level of the base revision and of the revision with both engineering changes (ECO 1, LLR rounding; ECO 2, decision
+threshold) to GDS, gave SIGNOFF PASS with the release bars at the lane and at the top of both, and the project's own
+checks passed on every layout: flat timing of the whole die, port-register skew, scan shift through all 52 chains,
+the four-state reset run, SLVT share, the floorplan check, the ECO cell counts and the equivalence proofs of the
+changes. It wrote the hand-off views of both revisions (R14, 33 of 33 steps, 64 minutes). RTL is frozen at commit
+`eaeed4f`; the changes are the patches in `eco/`, applied by `make` to a copy.
 
-The two functional ECOs (LLR rounding, decision threshold) are specified and their RTL patches are in `eco/`. Their
-layout stages, sign-off and hand-off are not finished, so release 1.0 is not yet made.
+Figures below come from R14 unless a run is named. Later commits changed documents and CI only; CI passed 14 of
+14 on a clean clone of `95dfad1` with an empty HOME.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +28.5 ps | R06, sign-off PASS |
-| Core clock, top (lanes by their views) | 888.9 ps | setup +6.5 ps (`sym_valid` into lane 0) | R08, sign-off PASS |
-| Core clock, whole die flat | 888.9 ps | setup +13.5 ps (SS), hold +8.0 ps (FF) | R08, `make flat-timing` |
-| Hold at FF | 0 ps | lane +8.0 ps, top +8.0 ps | R06, R08 |
-| Fabric clock `hclk`, asynchronous | 2.5 ns | met; crossings check passes | R08 |
-| Scan shift, both clocks | 10 ns | setup +4.2 ns flat; 52 chains, 15,941 flops shift clean | R08, `make scan-shift-top` |
-| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes at both levels | R06, R08 |
-| Port registers from the mean arrival | 44.4 ps | 12.0 ps, lanes 12.8 ps apart (flat, SS) | R08, `make port-skew` |
-| Clock-pin slew at TT | 60 ps | lane 39.0 ps, top 39.3 ps | R06, R08 |
-| Lane utilization at the start | 46% | 45.9% | R06, `scripts/check_floorplan.py` |
-| Channels between partitions | 12 um | 8 um | R08 |
-| Routing layers | lane M6, top M7, power M8/M9 | as set; routing check passes | R06, R08 |
-| Static IR drop, lane share | 0.7% | 0.25% | R06 |
-| Static IR drop, top share | 1.8% | 1.25% (VDD) | R08 |
-| SLVT share | 35% | 5.7% lane, 7.0% whole die | R08, `make vt-share-final` |
-| Throughput | 4 symbols, 24 LLRs a cycle | 4, 24 | bench `test=workload` |
-| Decision latency, symbol pin to decision pin | 9 cycles | 9 | bench `test=workload` |
-| DRC, LVS | clean | clean at both levels | R06, R08 |
-| Placed cells, plan | about 98,000 | 79,194 (4 x 18,342 lane, 5,826 top) | R06, R08 |
-| SRAMs | 10 | 10 | |
+| Target | Limit | Base | ECO 2 | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +26.5 ps | +26.6 ps | R14, sign-off PASS |
+| Core clock, top (lanes by their views) | 888.9 ps | setup +33.1 ps (`sym_valid`) | +39.5 ps | R14, sign-off PASS |
+| Core clock, whole die flat | 888.9 ps | setup +35.0 ps (SS), hold +7.8 ps (FF) | +32.3 ps, +6.3 ps | R14, `make flat-timing` |
+| Hold at FF | 0 ps | lane +7.8 ps, top +8.1 ps | +7.7 ps, +8.5 ps | R14 |
+| Fabric clock `hclk`, asynchronous | 2.5 ns | met; crossings check passes | same | R14 |
+| Scan shift, both clocks | 10 ns | 52 chains, 15,941 flops shift clean | 16,004 flops | R14, `make scan-shift-top` |
+| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes | same | R14 |
+| Port registers from the mean arrival | 44.4 ps | 17.0 ps (flat, SS) | 17.0 ps | R14, `make port-skew` |
+| Outline, lane and die | 8,880 and 52,610 um2 | 8,874.6 and 52,605 um2 | same | R14 |
+| Routing layers | lane M6, top M7, power M8/M9 | as set; routing check passes | same | R14 |
+| Static IR drop, lane share | 0.7% | 0.25% | 0.25% | R14 |
+| Static IR drop, top share | 1.8% | 1.24% (VDD) | 1.24% | R14 |
+| SLVT share | 35% | 4.6% lane, 6.5% whole die | 4.7%, 6.6% | R14, `make vt-share-final` |
+| Throughput | 4 symbols, 24 LLRs a cycle | 4, 24 | 4, 24 | bench `test=workload` |
+| Decision latency, symbol pin to decision pin | 9 cycles | 9 | 9 | bench `test=workload` |
+| DRC, LVS | clean | clean | clean | R14 |
+| Cells added plus moved by a change, lane / top | under 2% (374 / 121) | | 77 and 89 / 0 and 108 | R14, `make sdm_lane_eco2-count` |
+| Placed cells | requirements' estimate about 98,000; plan 80,973 | 80,973 (4 x 18,721 lane, 6,093 top) | 81,686 (4 x 18,887 lane, 6,142 top) | R10, R14 |
+| SRAMs | 10 | 10 | 10 | |
+
+The plan's size is the measured one: K = 8 is the largest allowed, every unit is at full function, and the plan's
+Derived sizes section says which units came out smaller than the requirements' estimate and why. Nothing was
+added or cut.
 
 What is open:
 
-- The end-to-end `make signoff` from a clean checkout.
-- The two ECOs (LLR rounding, decision threshold) and their sign-off.
-- Thin margins: `sym_valid` has 6.5 ps of setup at the top, and between placements it moved by about 20 ps. The
-  lanes' hold at FF is 8 ps. Sign-off's DRC samples windows of the die (115 of 572 in R08) rather than all of it.
-- The cell counts are below the plan. K = 8 is the largest allowed, and the lane synthesizes to 15,767 cells and the
-  top to 2,100 (plan 22,000 and 10,000). Nothing was added to reach a size.
+- The ECO 1 revision's top has no whole sign-off run: its DEF equals the base's byte for byte, and sign-off refuses
+  a frozen start equal to the final layout. A byte compare (`make sdm_top_eco1-same`) stands in. Its lane is signed
+  off, and the revision handed over is ECO 2, which contains it.
+- ECO 1 rounds ties toward plus infinity for both signs, so the LLRs are not symmetric at exact ties. The FEC team's
+  acceptance of that rule is assumed, not recorded (review item ER-7).
+- Thin hold margins: 6 to 8 ps at FF at every level. Sign-off's DRC samples windows of the die (115 of 572 at the
+  top) rather than all of it. The fakeram SRAMs are empty cells in the GDS, and their power is an estimate.
+- A release counts only the main bench for mutants, so the lane reads 18 of 20 control mutants there; the lane's own
+  bench (`tb/sdm_lane_tb.sv`) catches the other two in a normal run (R11).
 
 ## Documents
 
@@ -70,11 +78,12 @@ machine's sign-off command `signoff`, which judges every level. ASAP7 is read fr
 
 | Command | What it does |
 |---|---|
-| `make ci THREADS=8` | the test command: the sign-off function checks of both levels (bench, coverage, mutants), the four-state run, the lane flow through placement with its layout and floorplan checks, equivalence and scan shift of the placed lane, and the early sign-off of both levels |
-| `make synth` | synthesis of both levels |
-| `make sdm_lane-gds`, `make sdm_top-gds` | a level from synthesis to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
+| `make ci THREADS=8` | the test command: the sign-off function checks of both levels (bench, coverage, mutants), the revisions' benches, the cone copy's self-test, the four-state run, the lane flow through placement with its layout and floorplan checks, equivalence and scan shift of the placed lane, and the early sign-off of both levels |
+| `make synth`, `make eco-synth` | synthesis of both levels, and of each revision's patched RTL |
+| `make sdm_lane-gds`, `make sdm_top-gds` | a level of the base from synthesis to GDS |
+| `make sdm_lane_eco2-gds`, `make sdm_top_eco2-gds` | the engineering changes on the routed databases, ECO 1 first |
+| `make signoff SIGNOFF_FLAGS=--release` | every level of every revision from a clean checkout to GDS, the sign-off command on each, the project's own checks and the hand-off |
+| `make handoff` | the hand-off views of the base and of ECO 2 in `build/handoff/base/` and `build/handoff/eco2/` |
 | `make cases` | regenerates the test tables in `tests/cases/` from the model |
 
 `make` rebuilds a stage when the content of its inputs changes. `THREADS` sets the thread count (4 by default).
