@@ -436,9 +436,9 @@ SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_FLAGS=--release holds every whole run to the release bars, with nothing open.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build lane-signoff+eco1-lane-signoff+eco2-lane-signoff \
-    top-signoff+eco2-top-signoff \
+    top-signoff+eco1-top-signoff+eco2-top-signoff \
     flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share vt-share-final floorplan-lane floorplan-top \
-    $(addprefix eco1-,scan-shift-lane scan-shift-top four-state count equiv same) \
+    $(addprefix eco1-,flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share-final count equiv same) \
     $(addprefix eco2-,flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share-final count equiv) \
     handoff
 
@@ -779,7 +779,8 @@ sdm_top_$(1)-signoff: $(BUILD)/$(1)/sdm_top/final.def $(BUILD)/$(1)/sdm_top/fina
 endef
 
 # ECO 1 has no edit of its own in the top, so its DEF equals the base top's byte for byte. Sign-off refuses a frozen
-# start equal to the final layout, so the ECO 1 top has no whole run; the byte compare stands in for it.
+# start equal to the final layout, so the ECO 1 top's whole run has no [frozen] table; the byte compare below is the
+# evidence that nothing in the top moved.
 $(eval $(call eco_top,eco1,$(TOP),flow/eco/top_views.tcl,))
 
 # The ECO 1 top must equal the base's layout byte for byte.

@@ -83,7 +83,7 @@ from = ["u_cdc.snapshot_*"]
 reason = "the core loads the snapshot only on a snapshot command and holds it until the next; the host loads it into hrdata and noise only once u_cdc.u_ack_sync shows the acknowledge"
 
 # ENGINEERING CHANGE
-# ECO 1 changes only the lane. This configuration serves the function checks of the revision (bench, coverage,
-# mutants on the ECO 1 RTL). Its top is the base's routed top, whose DEF the ECO 1 stage writes again byte for
-# byte, and sign-off refuses a frozen start that equals the final layout, so there is no [frozen] table and no
-# whole run here: make sdm_top_eco1-count compares the two layouts instead.
+# ECO 1 changes only the lane. The top is the base's routed top, whose DEF the ECO 1 stage writes again byte for
+# byte, timed and checked here with the ECO 1 lane's views and GDS. Sign-off refuses a frozen start that equals the
+# final layout, so this configuration has no [frozen] table: make sdm_top_eco1-same compares the two DEFs instead,
+# and that compare is the evidence that nothing in the top moved.
