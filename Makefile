@@ -85,186 +85,183 @@ NETLIST ?= $(BUILD)/sdm_lane/synth.v
 equiv-lane: $(NETLIST) $(BUILD)/sdm_lane/synth.v
 	$(call prove,sdm_lane,$(NETLIST),$(LANE_RTL),$(BUILD)/sdm_lane/synth_stages)
 
-# LAYOUT STAGES
-# $(call stage,LEVEL,FOLDER,STAGE,INPUTS) runs flow/FOLDER/STAGE.tcl into build/LEVEL/STAGE.odb whenever the
-# script or one of its inputs changes content.
-define stage
-$(call stamp_rule,$(1).$(3),flow/$(2)/$(3).tcl $(4),$(PLATFORM_DIR))
-$(BUILD)/$(1)/$(3).odb: $(BUILD)/stamps/$(1).$(3)
-	DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(STAGE_ENV_$(1)) \
-	    $(PNR_RUN) -log $(BUILD)/$(1)/$(3).log flow/$(2)/$(3).tcl
-$(1)-$(3): $(BUILD)/$(1)/$(3).odb
-.PHONY: $(1)-$(3)
-endef
-
 # LANE LAYOUT
-# Floorplan with the scan swap, placement with the chains, the early abstract for the top, the placed picture and
-# the early sign-off. Each stage runs again when its scripts, the kit scripts or its inputs change in content.
+# Floorplan with the scan swap, placement with the chains, the early abstract for the top, then the clock tree with
+# timing repair at SS and FF, routing, the final database, the GDS and the routed views for the top. Each stage runs
+# again when its scripts, its level's settings, the kit scripts or its inputs change in content. The routed views
+# stand apart from the early abstract, which the top reads until it moves to them. Every lane level builds from
+# the same scripts; its settings file gives its outline, pin shares and placement density.
 LANE = $(BUILD)/sdm_lane
 LANE_SDC = constraints/sdm_lane.sdc
 LANE_FLOW = flow/common.tcl flow/scan.tcl
+LANE_BACK_FLOW = flow/common.tcl flow/lane/timing.tcl
 LANE_RUN = RESULTS_DIR=$(LANE) SDC_FILE=$(LANE_SDC) $(PNR_RUN)
 OPENROAD ?= openroad
-
-$(eval $(call stamp_rule,sdm_lane.1_floorplan,flow/lane/floorplan.tcl $(LANE_FLOW) $(LANE)/synth.v $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/1_floorplan.odb: $(BUILD)/stamps/sdm_lane.1_floorplan
-	$(LANE_RUN) -log $(LANE)/1_floorplan.log flow/lane/floorplan.tcl
-
-$(eval $(call stamp_rule,sdm_lane.2_place,flow/lane/place.tcl $(LANE_FLOW) $(LANE)/1_floorplan.odb $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/2_place.odb: $(BUILD)/stamps/sdm_lane.2_place
-	$(LANE_RUN) -log $(LANE)/2_place.log flow/lane/place.tcl
-
-$(eval $(call stamp_rule,sdm_lane.abstract,flow/lane/abstract.tcl flow/common.tcl $(LANE)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/sdm_lane_ss.lib $(LANE)/sdm_lane.lef &: $(BUILD)/stamps/sdm_lane.abstract
-	CORNER=SS $(LANE_RUN) -log $(LANE)/abstract_ss.log flow/lane/abstract.tcl
-
-sdm_lane-floorplan: $(LANE)/1_floorplan.odb
-sdm_lane-place: $(LANE)/2_place.odb
-sdm_lane-abstract: $(LANE)/sdm_lane_ss.lib
-
-# The picture is committed, so it is written only on request.
-sdm_lane-picture: $(LANE)/2_place.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/placed.def PNG=doc/images/sdm_lane_placed.png \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture.log 2>&1
-
-sdm_lane-early: $(LANE)/2_place.odb
-	signoff run signoff/sdm_lane.toml --early $(LANE)/placed.def --out $(LANE)/early
-
-.PHONY: sdm_lane-floorplan sdm_lane-place sdm_lane-abstract sdm_lane-picture sdm_lane-early
-
-# Clock tree with timing repair at SS and FF, routing, the final database, the GDS, the routed views for the top
-# and the full sign-off. The routed views stand apart from the early abstract, which the top reads until it
-# moves to them.
-LANE_BACK_FLOW = flow/common.tcl flow/lane/timing.tcl
-LANE_VIEWS = $(LANE)/views
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LANE_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call stamp_rule,sdm_lane.3_cts,flow/lane/cts.tcl $(LANE_BACK_FLOW) $(LANE)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/3_cts.odb: $(BUILD)/stamps/sdm_lane.3_cts
-	$(LANE_RUN) -log $(LANE)/3_cts.log flow/lane/cts.tcl
+# $(call lane_layout,LEVEL,FOLDER,SETTINGS)
+define lane_layout
+$(1)_RUN = RESULTS_DIR=$(2) SDC_FILE=$(LANE_SDC) LEVEL_SETTINGS=$(3) $$(PNR_RUN)
 
-$(eval $(call stamp_rule,sdm_lane.4_route,flow/lane/route.tcl $(LANE_BACK_FLOW) $(LANE)/3_cts.odb $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/4_route.odb: private THREADS = 8
-$(LANE)/4_route.odb: $(BUILD)/stamps/sdm_lane.4_route
-	$(LANE_RUN) -log $(LANE)/4_route.log flow/lane/route.tcl
+$(call stamp_rule,$(1).1_floorplan,flow/lane/floorplan.tcl $(LANE_FLOW) $(3) $(2)/synth.v $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/1_floorplan.odb: $(BUILD)/stamps/$(1).1_floorplan
+	$$($(1)_RUN) -log $(2)/1_floorplan.log flow/lane/floorplan.tcl
 
-$(eval $(call stamp_rule,sdm_lane.5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) $(LANE)/4_route.odb $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE)/5_final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(BUILD)/stamps/sdm_lane.5_final
-	$(LANE_RUN) -log $(LANE)/5_final.log flow/lane/final.tcl
+$(call stamp_rule,$(1).2_place,flow/lane/place.tcl $(LANE_FLOW) $(3) $(2)/1_floorplan.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/2_place.odb: $(BUILD)/stamps/$(1).2_place
+	$$($(1)_RUN) -log $(2)/2_place.log flow/lane/place.tcl
+
+$(call stamp_rule,$(1).abstract,flow/lane/abstract.tcl flow/common.tcl $(2)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/sdm_lane_ss.lib $(2)/sdm_lane.lef &: $(BUILD)/stamps/$(1).abstract
+	CORNER=SS $$($(1)_RUN) -log $(2)/abstract_ss.log flow/lane/abstract.tcl
+
+$(call stamp_rule,$(1).3_cts,flow/lane/cts.tcl $(LANE_BACK_FLOW) $(2)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/3_cts.odb: $(BUILD)/stamps/$(1).3_cts
+	$$($(1)_RUN) -log $(2)/3_cts.log flow/lane/cts.tcl
+
+$(call stamp_rule,$(1).4_route,flow/lane/route.tcl $(LANE_BACK_FLOW) $(3) $(2)/3_cts.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/4_route.odb: private THREADS = 8
+$(2)/4_route.odb: $(BUILD)/stamps/$(1).4_route
+	$$($(1)_RUN) -log $(2)/4_route.log flow/lane/route.tcl
+
+$(call stamp_rule,$(1).5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) $(2)/4_route.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/5_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(BUILD)/stamps/$(1).5_final
+	$$($(1)_RUN) -log $(2)/5_final.log flow/lane/final.tcl
 
 # The fakeram has no layout and is streamed as an empty cell. Its LEF abstract is not drawn in, because it puts
 # each M4 pin 24 nm from a supply stripe of the macro, against the deck's M4 spacing of 40 nm.
-$(eval $(call stamp_rule,sdm_lane.gds,flow/gds.py $(LANE)/final.def,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS)))
-$(LANE)/final.gds: $(BUILD)/stamps/sdm_lane.gds
-	$(GDS_PYTHON) flow/gds.py --def $(LANE)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(call stamp_rule,$(1).gds,flow/gds.py $(2)/final.def,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS))
+$(2)/final.gds: $(BUILD)/stamps/$(1).gds
+	$(GDS_PYTHON) flow/gds.py --def $(2)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(LANE_GDS_LEFS)) $(addprefix --gds ,$(LANE_GDS_CELLS)) \
-	    --empty '^fakeram_' --top sdm_lane -o $@ > $(LANE)/gds.log 2>&1 || { tail -n 5 $(LANE)/gds.log; exit 1; }
+	    --empty '^fakeram_' --top sdm_lane -o $$@ > $(2)/gds.log 2>&1 || { tail -n 5 $(2)/gds.log; exit 1; }
 
 # One session a corner: with several loaded, the fast view would take the slow clock-to-output.
-$(eval $(call stamp_rule,sdm_lane.views,flow/lane/views.tcl flow/common.tcl $(LANE)/5_final.odb $(LANE)/final.spef $(LANE_SDC),$(PLATFORM_DIR)))
-$(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_VIEWS)/sdm_lane.lef &: $(BUILD)/stamps/sdm_lane.views
-	CORNER=SS $(LANE_RUN) -log $(LANE)/views_ss.log flow/lane/views.tcl
-$(LANE_VIEWS)/sdm_lane_tt.lib: $(BUILD)/stamps/sdm_lane.views
-	CORNER=TT $(LANE_RUN) -log $(LANE)/views_tt.log flow/lane/views.tcl
-$(LANE_VIEWS)/sdm_lane_ff.lib: $(BUILD)/stamps/sdm_lane.views
-	CORNER=FF $(LANE_RUN) -log $(LANE)/views_ff.log flow/lane/views.tcl
+$(call stamp_rule,$(1).views,flow/lane/views.tcl flow/common.tcl $(2)/5_final.odb $(2)/final.spef $(LANE_SDC),$(PLATFORM_DIR))
+$(2)/views/sdm_lane_ss.lib $(2)/views/sdm_lane.lef &: $(BUILD)/stamps/$(1).views
+	CORNER=SS $$($(1)_RUN) -log $(2)/views_ss.log flow/lane/views.tcl
+$(2)/views/sdm_lane_tt.lib: $(BUILD)/stamps/$(1).views
+	CORNER=TT $$($(1)_RUN) -log $(2)/views_tt.log flow/lane/views.tcl
+$(2)/views/sdm_lane_ff.lib: $(BUILD)/stamps/$(1).views
+	CORNER=FF $$($(1)_RUN) -log $(2)/views_ff.log flow/lane/views.tcl
 
-sdm_lane-cts: $(LANE)/3_cts.odb
-sdm_lane-route: $(LANE)/4_route.odb
-sdm_lane-final: $(LANE)/5_final.odb
-sdm_lane-gds: $(LANE)/final.gds
-sdm_lane-views: $(LANE_VIEWS)/sdm_lane.lef $(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_VIEWS)/sdm_lane_tt.lib \
-    $(LANE_VIEWS)/sdm_lane_ff.lib
+$(1)-floorplan: $(2)/1_floorplan.odb
+$(1)-place: $(2)/2_place.odb
+$(1)-abstract: $(2)/sdm_lane_ss.lib
+$(1)-cts: $(2)/3_cts.odb
+$(1)-route: $(2)/4_route.odb
+$(1)-final: $(2)/5_final.odb
+$(1)-gds: $(2)/final.gds
+$(1)-views: $(addprefix $(2)/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
 
-# The picture is committed, so it is written only on request.
+# A whole run takes about 15 minutes and much memory.
+$(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(2)/signoff
+
+.PHONY: $(addprefix $(1)-,floorplan place abstract cts route final gds views signoff)
+endef
+
+$(eval $(call lane_layout,sdm_lane,$(LANE),flow/levels/sdm_lane.tcl))
+
+# The pictures are committed, so they are written only on request.
+sdm_lane-picture: $(LANE)/2_place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/placed.def PNG=doc/images/sdm_lane_placed.png \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture.log 2>&1
+
 sdm_lane-routed-picture: $(LANE)/final.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def PNG=doc/images/sdm_lane_routed.png PIXELS=360 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/routed_picture.log 2>&1
 
-# A whole run takes about 15 minutes and much memory, so only one should run on the machine at a time.
-sdm_lane-signoff: $(LANE)/final.def $(LANE)/final.gds
-	signoff run signoff/sdm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LANE)/signoff
+sdm_lane-early: $(LANE)/2_place.odb
+	signoff run signoff/sdm_lane.toml --early $(LANE)/placed.def --out $(LANE)/early
 
-.PHONY: sdm_lane-cts sdm_lane-route sdm_lane-final sdm_lane-gds sdm_lane-views sdm_lane-routed-picture \
-    sdm_lane-signoff
+.PHONY: sdm_lane-picture sdm_lane-routed-picture sdm_lane-early
 
 # TOP LAYOUT
 # Floorplan with the lanes, the shadow SRAMs, the grid and the scan swap, then placement with the top's own
-# chains, the placed picture and the early sign-off. The lanes enter as their abstract and slow timing view.
+# chains; the lanes enter as their early abstract and slow timing view. From the clock tree on, the top reads the
+# lane's routed views, whose LEF equals the placed abstract in size and pins: the tree with repair at SS and FF,
+# routing, the final DEF and netlist, and the GDS with the lanes' own layout. The fakeram enters the GDS as an
+# empty cell, as in the lane.
 TOP = $(BUILD)/sdm_top
 TOP_FLOW = flow/common.tcl flow/scan.tcl flow/top/views.tcl
-TOP_LANE_VIEWS = $(LANE)/sdm_lane.lef $(LANE)/sdm_lane_ss.lib
-STAGE_ENV_sdm_top = LANE_LEF=$(LANE)/sdm_lane.lef LANE_LIB=$(LANE)/sdm_lane_ss.lib
+TOP_BACK_FLOW = flow/common.tcl flow/top/views.tcl flow/top/corners.tcl
+TOP_SDC = constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc
+lane_routed_views = $(addprefix $(1)/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
 
-$(eval $(call stage,sdm_top,top,floorplan,$(TOP)/synth.v constraints/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(TOP_LANE_VIEWS)))
-$(eval $(call stage,sdm_top,top,place,$(TOP)/floorplan.odb constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc $(TOP_FLOW) $(TOP_LANE_VIEWS)))
+# $(call top_layout,LEVEL,FOLDER,LANE_FOLDER)
+define top_layout
+$(1)_EARLY_RUN = RESULTS_DIR=$(2) LANE_LEF=$(3)/sdm_lane.lef LANE_LIB=$(3)/sdm_lane_ss.lib $$(PNR_RUN)
+$(1)_RUN = RESULTS_DIR=$(2) LANE_LEF=$(3)/views/sdm_lane.lef LANE_LIB=$(3)/views/sdm_lane_ss.lib $$(PNR_RUN)
 
-# The picture is committed, so it is written only on request.
+$(call stamp_rule,$(1).floorplan,flow/top/floorplan.tcl $(2)/synth.v constraints/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib,$(PLATFORM_DIR))
+$(2)/floorplan.odb: $(BUILD)/stamps/$(1).floorplan
+	$$($(1)_EARLY_RUN) -log $(2)/floorplan.log flow/top/floorplan.tcl
+
+$(call stamp_rule,$(1).place,flow/top/place.tcl $(2)/floorplan.odb $(TOP_SDC) $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib,$(PLATFORM_DIR))
+$(2)/place.odb: $(BUILD)/stamps/$(1).place
+	$$($(1)_EARLY_RUN) -log $(2)/place.log flow/top/place.tcl
+
+$(call stamp_rule,$(1).3_cts,flow/top/cts.tcl $(TOP_BACK_FLOW) $(2)/place.odb $(TOP_SDC) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(2)/3_cts.odb: $(BUILD)/stamps/$(1).3_cts
+	$$($(1)_RUN) -log $(2)/3_cts.log flow/top/cts.tcl
+
+$(call stamp_rule,$(1).4_route,flow/top/route.tcl $(TOP_BACK_FLOW) $(2)/3_cts.odb $(TOP_SDC) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(2)/4_route.odb: private THREADS = 8
+$(2)/4_route.odb: $(BUILD)/stamps/$(1).4_route
+	$$($(1)_RUN) -log $(2)/4_route.log flow/top/route.tcl
+
+$(call stamp_rule,$(1).final,flow/top/final.tcl $(TOP_BACK_FLOW) $(2)/4_route.odb $(TOP_SDC) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(2)/final.def $(2)/final.v $(2)/final.spef &: $(BUILD)/stamps/$(1).final
+	$$($(1)_RUN) -log $(2)/final.log flow/top/final.tcl
+
+$(call stamp_rule,$(1).gds,flow/top/gds.py $(2)/final.def $(3)/views/sdm_lane.lef $(3)/final.gds,$(LANE_GDS_LEFS) $(LANE_GDS_CELLS))
+$(2)/final.gds: $(BUILD)/stamps/$(1).gds
+	$(GDS_PYTHON) flow/top/gds.py --def $(2)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LANE_GDS_LEFS) $(3)/views/sdm_lane.lef) \
+	    $(addprefix --gds ,$(LANE_GDS_CELLS) $(3)/final.gds) --empty '^fakeram_' --top sdm_top \
+	    -o $$@ > $(2)/gds.log 2>&1 || { tail -n 5 $(2)/gds.log; exit 1; }
+
+$(1)-floorplan: $(2)/floorplan.odb
+$(1)-place: $(2)/place.odb
+$(1)-cts: $(2)/3_cts.odb
+$(1)-route: $(2)/4_route.odb
+$(1)-final: $(2)/final.def
+$(1)-gds: $(2)/final.gds
+
+# The levels check needs the lane's own whole run on the same GDS, so that run comes first. A whole run takes
+# much memory.
+$(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v $(call lane_routed_views,$(3)) $(3)/final.gds
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(2)/signoff
+
+.PHONY: $(addprefix $(1)-,floorplan place cts route final gds signoff)
+endef
+
+$(eval $(call top_layout,sdm_top,$(TOP),$(LANE)))
+TOP_ROUTED_VIEWS = $(call lane_routed_views,$(LANE))
+
+# The pictures are committed, so they are written only on request.
 sdm_top-picture: $(TOP)/place.odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/placed.def LANE_LEF=$(LANE)/sdm_lane.lef PNG=doc/images/sdm_top_placed.png \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 
-sdm_top-early: $(TOP)/place.odb
-	signoff run signoff/sdm_top.toml --early $(TOP)/placed.def --out $(TOP)/early
-
-.PHONY: sdm_top-picture sdm_top-early
-
-# Clock tree with repair at SS and FF, routing, the final DEF and netlist, the GDS with the lanes' own layout,
-# the routed picture and the full sign-off. From the clock tree on, the top reads the lane's routed views, whose
-# LEF equals the placed abstract in size and pins.
-TOP_BACK_FLOW = flow/common.tcl flow/top/views.tcl flow/top/corners.tcl
-TOP_SDC = constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc
-TOP_ROUTED_VIEWS = $(LANE_VIEWS)/sdm_lane.lef $(LANE_VIEWS)/sdm_lane_ss.lib $(LANE_VIEWS)/sdm_lane_tt.lib \
-    $(LANE_VIEWS)/sdm_lane_ff.lib
-TOP_RUN = RESULTS_DIR=$(TOP) LANE_LEF=$(LANE_VIEWS)/sdm_lane.lef LANE_LIB=$(LANE_VIEWS)/sdm_lane_ss.lib $(PNR_RUN)
-
-$(eval $(call stamp_rule,sdm_top.3_cts,flow/top/cts.tcl $(TOP_BACK_FLOW) $(TOP)/place.odb $(TOP_SDC) $(TOP_ROUTED_VIEWS),$(PLATFORM_DIR)))
-$(TOP)/3_cts.odb: $(BUILD)/stamps/sdm_top.3_cts
-	$(TOP_RUN) -log $(TOP)/3_cts.log flow/top/cts.tcl
-
-$(eval $(call stamp_rule,sdm_top.4_route,flow/top/route.tcl $(TOP_BACK_FLOW) $(TOP)/3_cts.odb $(TOP_SDC) $(TOP_ROUTED_VIEWS),$(PLATFORM_DIR)))
-$(TOP)/4_route.odb: private THREADS = 8
-$(TOP)/4_route.odb: $(BUILD)/stamps/sdm_top.4_route
-	$(TOP_RUN) -log $(TOP)/4_route.log flow/top/route.tcl
-
-$(eval $(call stamp_rule,sdm_top.final,flow/top/final.tcl $(TOP_BACK_FLOW) $(TOP)/4_route.odb $(TOP_SDC) $(TOP_ROUTED_VIEWS),$(PLATFORM_DIR)))
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(BUILD)/stamps/sdm_top.final
-	$(TOP_RUN) -log $(TOP)/final.log flow/top/final.tcl
-
-# The lane enters the GDS as its own routed layout, and the fakeram as an empty cell, as in the lane.
-TOP_GDS_LEFS = $(LANE_GDS_LEFS) $(LANE_VIEWS)/sdm_lane.lef
-TOP_GDS_CELLS = $(LANE_GDS_CELLS) $(LANE)/final.gds
-$(eval $(call stamp_rule,sdm_top.gds,flow/top/gds.py $(TOP)/final.def $(LANE_VIEWS)/sdm_lane.lef $(LANE)/final.gds,$(TOP_GDS_LEFS) $(TOP_GDS_CELLS)))
-$(TOP)/final.gds: $(BUILD)/stamps/sdm_top.gds
-	$(GDS_PYTHON) flow/top/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
-	    --empty '^fakeram_' --top sdm_top -o $@ > $(TOP)/gds.log 2>&1 || { tail -n 5 $(TOP)/gds.log; exit 1; }
-
-sdm_top-cts: $(TOP)/3_cts.odb
-sdm_top-route: $(TOP)/4_route.odb
-sdm_top-final: $(TOP)/final.def
-sdm_top-gds: $(TOP)/final.gds
-
-# The picture is committed, so it is written only on request.
 sdm_top-routed-picture: $(TOP)/final.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LANE_LEF=$(LANE_VIEWS)/sdm_lane.lef \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LANE_LEF=$(LANE)/views/sdm_lane.lef \
 	    PNG=doc/images/sdm_top_routed.png $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl \
 	    > $(TOP)/routed_picture.log 2>&1
 
-# The levels check needs the lane's own whole run on the same GDS, so that run comes first. One run at a time on
-# the machine, since a whole run takes much memory.
-sdm_top-signoff: $(TOP)/final.def $(TOP)/final.gds $(TOP_ROUTED_VIEWS) $(LANE)/final.gds
-	signoff run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP)/signoff
+sdm_top-early: $(TOP)/place.odb
+	signoff run signoff/sdm_top.toml --early $(TOP)/placed.def --out $(TOP)/early
 
-.PHONY: sdm_top-cts sdm_top-route sdm_top-final sdm_top-gds sdm_top-routed-picture sdm_top-signoff
+.PHONY: sdm_top-picture sdm_top-routed-picture sdm_top-early
 
 # TEST CASES
 cases:
@@ -829,6 +826,66 @@ eco-cone-test:
 	done
 
 .PHONY: eco-cone-test ci-eco-function ci-eco-cone
+
+# COMPACT DERIVATIVE
+# The revision with both changes, implemented again from synthesis in a smaller outline (the plan's section on the
+# derivative). Its RTL is the ECO 2 source copy, its synthesis has the base's constraints and settings, and its
+# layout runs the release's scripts with the settings of flow/levels/sdm_lane_compact.tcl, in build/compact.
+COMPACT := $(BUILD)/compact
+COMPACT_LANE = $(COMPACT)/sdm_lane
+COMPACT_TOP = $(COMPACT)/sdm_top
+
+$(eval $(call stamp_rule,sdm_lane_compact.synth,$(LANE_RTL) $(ECO2_PATCHES) scripts/eco_sources.py constraints/sdm_lane.sdc tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(COMPACT_LANE)/synth.v: private override BUILD := $(COMPACT)
+$(COMPACT_LANE)/synth.v: $(BUILD)/stamps/sdm_lane_compact.synth $(ECO2)/src/design.json
+	$(call synthesize,sdm_lane,$(addprefix $(ECO2)/src/,$(LANE_RTL)),constraints/sdm_lane.sdc,rst_n,,)
+
+$(eval $(call stamp_rule,sdm_top_compact.synth,$(TOP_RTL) $(ECO2_PATCHES) scripts/eco_sources.py constraints/sdm_top.sdc tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(COMPACT_TOP)/synth.v: private override BUILD := $(COMPACT)
+$(COMPACT_TOP)/synth.v: $(BUILD)/stamps/sdm_top_compact.synth $(ECO2)/src/design.json
+	$(call synthesize,sdm_top,$(addprefix $(ECO2)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
+
+$(eval $(call lane_layout,sdm_lane_compact,$(COMPACT_LANE),flow/levels/sdm_lane_compact.tcl))
+$(eval $(call top_layout,sdm_top_compact,$(COMPACT_TOP),$(COMPACT_LANE)))
+
+sdm_lane_compact-early: $(COMPACT_LANE)/2_place.odb
+	signoff run signoff/sdm_lane_compact.toml --early $(COMPACT_LANE)/placed.def -j $(THREADS) --out $(COMPACT_LANE)/early
+
+sdm_top_compact-early: $(COMPACT_TOP)/place.odb
+	signoff run signoff/sdm_top_compact.toml --early $(COMPACT_TOP)/placed.def -j $(THREADS) --out $(COMPACT_TOP)/early
+
+# The floorplan checks of the derivative, with its own utilization.
+floorplan-lane-compact: $(COMPACT_LANE)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py lane_compact $(COMPACT_LANE)/placed.def --start $(COMPACT_LANE)/1_floorplan.def \
+	    --settings $(LANE_SETTINGS)
+
+floorplan-top-compact: $(COMPACT_TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py top $(COMPACT_TOP)/placed.def --lef $(COMPACT_LANE)/sdm_lane.lef \
+	    --settings $(wildcard flow/top/*.tcl)
+
+# The derivative's sign-off reads the bump sources from a committed copy, as the release's top does.
+sdm_top_compact-sources: $(COMPACT_TOP)/floorplan.odb
+	cp $(COMPACT_TOP)/power_sources.toml signoff/sdm_top_compact.sources.toml
+
+# The pictures are committed, so they are written only on request.
+sdm_lane_compact-picture: $(COMPACT_LANE)/2_place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_LANE)/placed.def PNG=doc/images/sdm_lane_compact_placed.png \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_LANE)/picture.log 2>&1
+
+sdm_lane_compact-routed-picture: $(COMPACT_LANE)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_LANE)/final.def PNG=doc/images/sdm_lane_compact_routed.png PIXELS=360 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_LANE)/routed_picture.log 2>&1
+
+sdm_top_compact-routed-picture: $(COMPACT_TOP)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_TOP)/final.def LANE_LEF=$(COMPACT_LANE)/views/sdm_lane.lef \
+	    PNG=doc/images/sdm_top_compact_routed.png $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl \
+	    > $(COMPACT_TOP)/routed_picture.log 2>&1
+
+.PHONY: sdm_lane_compact-early sdm_top_compact-early floorplan-lane-compact floorplan-top-compact \
+    sdm_top_compact-sources sdm_lane_compact-picture sdm_lane_compact-routed-picture sdm_top_compact-routed-picture
 
 # HAND-OFF
 # The views that chip integration takes, for the base revision and for the revision with both changes, each in a

@@ -38,3 +38,12 @@ proc set_kit_rules {} {
     # Clock wires are estimated on M5 (19 mohm/um), not at the platform's 51 mohm/um average.
     set_wire_rc -clock -layer M5
 }
+
+# LEVEL SETTINGS
+# The outline, pin shares and placement settings of the level being built, from LEVEL_SETTINGS (the release
+# lane's by default).
+proc source_level_settings {default} {
+    set file [expr {[info exists ::env(LEVEL_SETTINGS)] ? $::env(LEVEL_SETTINGS) : $default}]
+    uplevel #0 [list source $file]
+    puts "settings: $file"
+}

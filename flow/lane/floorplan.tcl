@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/scan.tcl
+source_level_settings $flow_dir/levels/sdm_lane.tcl
 
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/sdm_lane"}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sdm_lane.sdc"}]
@@ -18,12 +19,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Margins and the halo are whole sites (0.054) and whole rows (0.27), so rows stay on the site grid. The south
 # and north margins are also whole M4 pitches (0.048): the macro placer puts the SRAM pins on M4 tracks, and only
 # then do the SRAMs sit flush on the core's south edge.
-set utilization 0.46
-set aspect [expr {92.0 / 90.0}]     ;# core height over width
+set utilization $lane_utilization
+set aspect $lane_aspect             ;# core height over width
 set margin_x 1.08
 set margin_y 2.16
 set halo 2.16
-set crossbar 38.0                   ;# between the SRAMs' pin edges, 36 to 40
+set crossbar $lane_crossbar         ;# between the SRAMs' pin edges
 set coord_sram [$db findMaster fakeram_256x128]
 set label_sram [$db findMaster fakeram_256x64]
 set coord_width [expr {[$coord_sram getWidth] / double($dbu)}]
@@ -51,11 +52,20 @@ set blocked [expr {($coord_width + $halo) * ($coord_height + $halo) \
 set core_area [expr {$cell_area / $utilization + $blocked}]
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width * $aspect / $row_height)}]
+if {$lane_core_rows > 0} {
+    set core_height [expr {$row_height * $lane_core_rows}]
+    set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+} else {
+    set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
+    set core_height [expr {$row_height * ceil($core_width * $aspect / $row_height)}]
+}
+set die_area [expr {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y)}]
+if {$lane_die_area_max > 0 && $die_area > $lane_die_area_max} {
+    error [format "floorplan: die of %.1f um2 over the level's %.1f um2" $die_area $lane_die_area_max]
+}
 set free_area [expr {$core_width * $core_height - $blocked}]
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $core_width $core_height [expr {100 * $cell_area / $free_area}]]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.1f um2, utilization %.1f%%" \
+    $cell_area $core_width $core_height $die_area [expr {100 * $cell_area / $free_area}]]
 
 # FLOORPLAN
 set core_x0 $margin_x
@@ -117,9 +127,9 @@ proc side {edge share0 share1} {
 set label_east [expr {$label_x + $label_width}]
 place_pin -pin_name clk -layer M5 -location [list [expr {($core_x0 + $core_x1) / 2}] [expr {$core_y1 + $margin_y}]] \
     -force_to_die_boundary
-set_io_pin_constraint -pin_names {sym_valid sym_i* sym_q*} -region [side left 0.55 0.95]
-set_io_pin_constraint -pin_names {dec_valid dec_i* dec_q*} -region [side left 0.15 0.50]
-set_io_pin_constraint -pin_names {llr_valid llr*} -region [side right 0.10 0.90]
+set_io_pin_constraint -pin_names {sym_valid sym_i* sym_q*} -region [side left {*}$lane_sym_share]
+set_io_pin_constraint -pin_names {dec_valid dec_i* dec_q*} -region [side left {*}$lane_dec_share]
+set_io_pin_constraint -pin_names {llr_valid llr*} -region [side right {*}$lane_llr_share]
 set_io_pin_constraint -pin_names {tbl_coord*} -region [north $core_x0 [expr {$coord_pin_edge + 8}]]
 set_io_pin_constraint -pin_names {tbl_addr* tbl_we tbl_busy rst_n scan_en} \
     -region [north [expr {$coord_pin_edge + 8}] [expr {$coord_pin_edge + 18}]]

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/scan.tcl
+source_level_settings $flow_dir/levels/sdm_lane.tcl
 
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/sdm_lane"}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sdm_lane.sdc"}]
@@ -12,11 +13,11 @@ read_sdc $sdc
 # ROUTING LAYERS
 # Signals start on M2, as on the platform, because M1 holds the cells' pins and rails.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 $lane_layer_adjustment
 
 # FIRST PLACEMENT
-# The lane is bound by the crossbar's wires, so cells are spread to a density of 0.58 against 46% utilization.
-set density 0.58
+# The lane is bound by the crossbar's wires, so cells are spread to a density above the utilization.
+set density $lane_place_density
 global_placement -density $density
 
 # SCAN CHAINS

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/lane/timing.tcl
+source_level_settings $flow_dir/levels/sdm_lane.tcl
 
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/sdm_lane"}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sdm_lane.sdc"}]
@@ -15,7 +16,7 @@ set_propagated_clock [all_clocks]
 # ROUTING LAYERS
 # Signals and clocks stay on M2 to M6, which also carries the supply, because the top routes over the lane on M7.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 $lane_layer_adjustment
 
 # GLOBAL ROUTE
 # Without -allow_congestion the stage stops here if overflow is left.
