@@ -190,6 +190,9 @@ sdm_lane-early: $(LANE)/2_place.odb
 # routing, the final DEF and netlist, and the GDS with the lanes' own layout. The fakeram enters the GDS as an
 # empty cell, as in the lane.
 TOP = $(BUILD)/sdm_top
+COMPACT := $(BUILD)/compact
+COMPACT_LANE = $(COMPACT)/sdm_lane
+COMPACT_TOP = $(COMPACT)/sdm_top
 TOP_FLOW = flow/common.tcl flow/scan.tcl flow/top/views.tcl
 TOP_BACK_FLOW = flow/common.tcl flow/top/views.tcl flow/top/corners.tcl
 TOP_SDC = constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc
@@ -275,7 +278,8 @@ CI = $(BUILD)/ci
 CI_LIMIT ?= 1800
 CI_PARALLEL = top-function lane-function
 CI_TESTS = four-state lane-place lane-checks lane-equiv lane-scan-shift lane-early top-early lane-floorplan \
-    floorplan-faults layout-faults eco-function eco-cone
+    floorplan-faults layout-faults eco-function eco-cone compact-lane-place compact-lane-floorplan \
+    compact-floorplan-faults compact-lane-early compact-top-early
 LANE_SETTINGS = $(wildcard flow/lane/*.tcl)
 
 # The two function runs are the longest and read only the sources, so they run side by side from the start.
@@ -352,6 +356,22 @@ ci-floorplan-faults: $(LANE)/2_place.odb
 ci-layout-faults: $(LANE)/2_place.odb
 	$(PYTHON) scripts/layout_faults.py --run '$(PNR_RUN)' --database $(LANE)/2_place.odb --sdc $(LANE_SDC) \
 	    --out $(CI)/layout_faults
+
+# The compact derivative: its lane through placement, its floorplan check with the damaged copies, and the early
+# sign-off of both its levels, the top on its netlist.
+ci-compact-lane-place: $(COMPACT_LANE)/2_place.odb
+
+ci-compact-lane-floorplan: floorplan-lane-compact
+
+ci-compact-floorplan-faults: $(COMPACT_LANE)/2_place.odb
+	$(PYTHON) scripts/floorplan_faults.py $(COMPACT_LANE)/placed.def --start $(COMPACT_LANE)/1_floorplan.def \
+	    --settings $(LANE_SETTINGS) --level lane_compact --out $(CI)/compact_floorplan_faults
+
+ci-compact-lane-early: $(COMPACT_LANE)/2_place.odb
+	signoff run signoff/sdm_lane_compact.toml --early $(COMPACT_LANE)/placed.def -j $(THREADS) --out $(CI)/compact_lane_early
+
+ci-compact-top-early: $(COMPACT_TOP)/synth.v
+	signoff run signoff/sdm_top_compact.toml --early $(COMPACT_TOP)/synth.v -j $(THREADS) --out $(CI)/compact_top_early
 
 # The top's own check, for a placed top outside CI.
 floorplan-top: $(TOP)/place.odb
@@ -432,11 +452,14 @@ SIGNOFF_LIMIT ?= 10800
 SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_FLAGS=--release holds every whole run to the release bars, with nothing open.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build lane-signoff+eco1-lane-signoff+eco2-lane-signoff \
-    top-signoff+eco1-top-signoff+eco2-top-signoff \
+SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build compact-build \
+    lane-signoff+eco1-lane-signoff+eco2-lane-signoff+compact-lane-signoff \
+    top-signoff+eco1-top-signoff+eco2-top-signoff+compact-top-signoff \
     flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share vt-share-final floorplan-lane floorplan-top \
     $(addprefix eco1-,flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share-final count equiv same) \
     $(addprefix eco2-,flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share-final count equiv) \
+    $(addprefix compact-,flat-timing port-skew scan-shift-lane scan-shift-top four-state four-state-gates \
+        vt-share-final floorplan-lane floorplan-top equiv) \
     handoff
 
 signoff:
@@ -499,7 +522,7 @@ signoff-scan-shift-top: $(TOP)/final.v $(LANE)/final.v
 
 # The revisions with the engineering changes run the same steps on their own outputs, in their own folders, and
 # add the count of added and moved cells and the equivalence proof of each changed level.
-# $(call signoff_revision,REVISION)
+# $(call signoff_revision,REVISION,SOURCES)
 define signoff_revision
 signoff-$(1)-build: $(BUILD)/$(1)/sdm_top/final.gds sdm_lane_$(1)-views
 
@@ -527,9 +550,8 @@ signoff-$(1)-scan-shift-top: $(BUILD)/$(1)/sdm_top/final.v $(BUILD)/$(1)/sdm_lan
 	$$(MAKE) --no-print-directory scan-shift-top DFT=$(BUILD)/$(1)/dft TOP_NETLIST=$(BUILD)/$(1)/sdm_top/final.v \
 	    LANE_NETLIST=$(BUILD)/$(1)/sdm_lane/final.v
 
-signoff-$(1)-four-state: $(BUILD)/$(1)/src/design.json
-	$$(MAKE) --no-print-directory four-state DFT=$(BUILD)/$(1)/dft \
-	    FOUR_STATE_RTL='$$(addprefix $(BUILD)/$(1)/src/,$$(TOP_RTL))'
+signoff-$(1)-four-state: $(2)/design.json
+	$$(MAKE) --no-print-directory four-state DFT=$(BUILD)/$(1)/dft FOUR_STATE_RTL='$$(addprefix $(2)/,$$(TOP_RTL))'
 
 signoff-$(1)-count: sdm_lane_$(1)-count sdm_top_$(1)-count
 
@@ -537,8 +559,8 @@ signoff-$(1)-count: sdm_lane_$(1)-count sdm_top_$(1)-count
     scan-shift-lane scan-shift-top four-state count equiv)
 endef
 
-$(eval $(call signoff_revision,eco1))
-$(eval $(call signoff_revision,eco2))
+$(eval $(call signoff_revision,eco1,$(ECO1)/src))
+$(eval $(call signoff_revision,eco2,$(ECO2)/src))
 
 signoff-eco1-equiv: sdm_lane_eco1-equiv
 signoff-eco1-same: sdm_top_eco1-same
@@ -830,11 +852,7 @@ eco-cone-test:
 # COMPACT DERIVATIVE
 # The revision with both changes, implemented again from synthesis in a smaller outline (the plan's section on the
 # derivative). Its RTL is the ECO 2 source copy, its synthesis has the base's constraints and settings, and its
-# layout runs the release's scripts with the settings of flow/levels/sdm_lane_compact.tcl, in build/compact.
-COMPACT := $(BUILD)/compact
-COMPACT_LANE = $(COMPACT)/sdm_lane
-COMPACT_TOP = $(COMPACT)/sdm_top
-
+# layout runs the release's scripts with the settings of flow/levels/sdm_lane_compact.tcl, in $(COMPACT).
 $(eval $(call stamp_rule,sdm_lane_compact.synth,$(LANE_RTL) $(ECO2_PATCHES) scripts/eco_sources.py constraints/sdm_lane.sdc tools/synth.tcl,$(SYNTH_SETTINGS)))
 $(COMPACT_LANE)/synth.v: private override BUILD := $(COMPACT)
 $(COMPACT_LANE)/synth.v: $(BUILD)/stamps/sdm_lane_compact.synth $(ECO2)/src/design.json
@@ -884,8 +902,34 @@ sdm_top_compact-routed-picture: $(COMPACT_TOP)/final.def
 	    PNG=doc/images/sdm_top_compact_routed.png $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl \
 	    > $(COMPACT_TOP)/routed_picture.log 2>&1
 
+# Equivalence of the routed netlists with the RTL, the top's with the lanes as black boxes.
+sdm_lane_compact-equiv: private override BUILD := $(COMPACT)
+sdm_lane_compact-equiv: $(COMPACT_LANE)/final.v $(COMPACT_LANE)/synth.v
+	$(call prove,sdm_lane,$(COMPACT_LANE)/final.v,$(addprefix $(ECO2)/src/,$(LANE_RTL)),$(COMPACT_LANE)/synth_stages)
+
+sdm_top_compact-equiv: private override BUILD := $(COMPACT)
+sdm_top_compact-equiv: $(COMPACT_TOP)/final.v $(COMPACT_TOP)/synth.v
+	$(call prove_boxed,sdm_top,$(COMPACT_TOP)/final.v,$(addprefix $(ECO2)/src/,$(TOP_RTL)),$(COMPACT_TOP)/synth_stages,\
+	    sdm_lane,clk hclk)
+
 .PHONY: sdm_lane_compact-early sdm_top_compact-early floorplan-lane-compact floorplan-top-compact \
-    sdm_top_compact-sources sdm_lane_compact-picture sdm_lane_compact-routed-picture sdm_top_compact-routed-picture
+    sdm_top_compact-sources sdm_lane_compact-picture sdm_lane_compact-routed-picture sdm_top_compact-routed-picture \
+    sdm_lane_compact-equiv sdm_top_compact-equiv
+
+# The derivative's steps of make signoff. Its RTL is ECO 2's, so its four-state run on the RTL repeats ECO 2's, and a
+# second run takes the whole die as the routed netlists.
+$(eval $(call signoff_revision,compact,$(ECO2)/src))
+
+signoff-compact-equiv: sdm_lane_compact-equiv sdm_top_compact-equiv
+signoff-compact-floorplan-lane: floorplan-lane-compact
+signoff-compact-floorplan-top: floorplan-top-compact
+
+signoff-compact-four-state-gates: $(COMPACT_TOP)/final.v $(COMPACT_LANE)/final.v
+	$(MAKE) --no-print-directory four-state-top-gates DFT=$(COMPACT)/dft TOP_NETLIST=$(COMPACT_TOP)/final.v \
+	    LANE_NETLIST=$(COMPACT_LANE)/final.v
+
+.PHONY: signoff-compact-equiv signoff-compact-floorplan-lane signoff-compact-floorplan-top \
+    signoff-compact-four-state-gates
 
 # HAND-OFF
 # The views that chip integration takes, for the base revision and for the revision with both changes, each in a
@@ -932,10 +976,11 @@ endef
 
 $(eval $(call handoff_rule,base,$(LANE),$(TOP)))
 $(eval $(call handoff_rule,eco2,$(ECO2)/sdm_lane,$(ECO2)/sdm_top))
+$(eval $(call handoff_rule,compact,$(COMPACT_LANE),$(COMPACT_TOP)))
 
-handoff: handoff-base handoff-eco2
+handoff: handoff-base handoff-eco2 handoff-compact
 
-.PHONY: handoff handoff-base handoff-eco2
+.PHONY: handoff handoff-base handoff-eco2 handoff-compact
 
 # BUMP SOURCES
 # The sign-off configuration reads the bump source points from a committed copy, so that a clean checkout can

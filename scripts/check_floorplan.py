@@ -28,12 +28,30 @@ CROSSBAR_UM = (36.0, 40.0)
 # A macro is flush with a core edge when no row fits between them (place_macro snaps it to its own grid).
 FLUSH_UM = 0.27
 KEEP_OUT_UM = 2.0
+# West and east, south and north margins between a lane's die and its core.
+LANE_MARGINS_UM = (1.08, 2.16)
 # A port shape within this distance of a die edge is on that edge.
 EDGE_UM = 0.5
 
 LEVELS = {
     "lane": {
         "utilization": (46.0, 0.5),
+        "sides": [
+            ("west", ["sym_*", "dec_*"]),
+            ("east", ["llr*"]),
+            ("north", ["tbl_*", "scale*", "err_*", "spare_in*", "rst_n", "clk", "scan_*"]),
+        ],
+        "chains": 12,
+        "chain_flops": (300, 0.2),
+        "non_scan": [],
+        "signal_layer": "M6",
+        "supply_layer": "M6",
+    },
+    # The compact derivative's lane: 320 rows of core, the lowest that holds the coordinate SRAM and its north halo,
+    # at 58% utilization.
+    "lane_compact": {
+        "utilization": (58.0, 0.5),
+        "core_rows": 320,
         "sides": [
             ("west", ["sym_*", "dec_*"]),
             ("east", ["llr*"]),
@@ -375,7 +393,12 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def core_box(design):
+# A lane's core is the die less the floorplan's margins. Beside a macro that fills the core's height no row remains,
+# so the rows alone would put the core's edge at the macro's far side.
+def core_box(design, margins=None):
+    if margins is not None:
+        return (design.die[0] + margins[0], design.die[1] + margins[1],
+                design.die[2] - margins[0], design.die[3] - margins[1])
     if not design.rows:
         raise ReadError("the DEF has no rows, so its core is unknown")
     return (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
@@ -459,6 +482,21 @@ def check_utilization(report, start, library, target):
                 f"target {goal:g} +/- {tolerance:g}%")
 
 
+# OUTLINE
+# The core's height in rows, measured from the row boxes, and the die around it.
+ROW_UM = 0.27
+
+
+def check_outline(report, design, rows):
+    core = core_box(design)
+    found = (core[3] - core[1]) / ROW_UM
+    die_width = design.die[2] - design.die[0]
+    die_height = design.die[3] - design.die[1]
+    report.rule("outline", abs(found - rows) < 1e-3,
+                f"core of {found:.2f} rows (want {rows}), die {die_width:.3f} x {die_height:.3f} um, "
+                f"{die_width * die_height:.1f} um2")
+
+
 # SRAMS
 def find_srams(design):
     srams = {}
@@ -484,7 +522,7 @@ def clearance(rows, box, side):
 
 
 def check_keep_outs(report, design, library):
-    core = core_box(design)
+    core = core_box(design, LANE_MARGINS_UM)
     names = sorted(name for group in find_srams(design).values() for name in group)
     cells = [placed_box(component, library.macros[component["master"]])
              for component in design.components.values()
@@ -518,7 +556,7 @@ def check_keep_outs(report, design, library):
 
 
 def check_lane_macros(report, design, library):
-    core = core_box(design)
+    core = core_box(design, LANE_MARGINS_UM)
     srams = find_srams(design)
     counts = {master: len(srams.get(master, [])) for master in (COORD_SRAM, LABEL_SRAM)}
     if any(count != 1 for count in counts.values()):
@@ -873,6 +911,8 @@ def main():
             if not args.start:
                 raise ReadError("the lane needs --start, its floorplan DEF, for the starting utilization")
             check_utilization(report, read_def(args.start, library), library, target["utilization"])
+            if "core_rows" in target:
+                check_outline(report, design, target["core_rows"])
             check_keep_outs(report, design, library)
             check_lane_macros(report, design, library)
         check_pin_sides(report, design, target["sides"])

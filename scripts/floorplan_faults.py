@@ -51,6 +51,12 @@ def lift_label_sram(text, design, library, netlist):
     return edit_component(text, name, y=round((component["y"] + 5.0) * design.units))
 
 
+def shift_coordinate_sram(text, design, library, netlist):
+    name = find_sram(design, check.COORD_SRAM)
+    component = design.components[name]
+    return edit_component(text, name, x=round((component["x"] + 5.0) * design.units))
+
+
 def cell_in_keep_out(text, design, library, netlist):
     sram = design.components[find_sram(design, check.COORD_SRAM)]
     box = check.placed_box(sram, library.macros[check.COORD_SRAM])
@@ -112,6 +118,16 @@ def drop_rows(text, design, library, netlist):
     return "\n".join(line for line in text.split("\n") if line not in doomed)
 
 
+def add_row(text, design, library, netlist):
+    rows = re.findall(r"^ROW\s.*$", text, re.M)
+    top = max(rows, key=lambda line: int(line.split()[4]))
+    fields = top.split()
+    height = round(check.ROW_UM * design.units)
+    fields[1] = fields[1] + "_ADDED"
+    fields[4] = str(int(fields[4]) + height)
+    return text.replace(top, top + "\n" + " ".join(fields), 1)
+
+
 def raise_layers(path):
     with open(path) as handle:
         text = handle.read()
@@ -121,6 +137,7 @@ def raise_layers(path):
 CASES = [
     ("coordinate SRAM turned R0", "macros", "placed", turn_coordinate_sram),
     ("label SRAM 5 um off the south edge", "macros", "placed", lift_label_sram),
+    ("coordinate SRAM 5 um off the west edge", "macros", "placed", shift_coordinate_sram),
     ("cell in an SRAM keep-out", "keep-outs", "placed", cell_in_keep_out),
     ("LLR pin moved to the west edge", "pin sides", "placed", move_pin),
     ("flop swapped back to a plain flop", "scan flops", "placed", plain_flop),
@@ -129,6 +146,7 @@ CASES = [
     ("chain 0 ends on a synchronizer", "chain ends", "placed", end_on_synchronizer),
     ("every tenth row dropped from the floorplan", "utilization", "start", drop_rows),
     ("signal routing up to M7", "routing layers", "settings", None),
+    ("a row added above the core", "outline", "placed", add_row),
 ]
 
 
@@ -150,10 +168,11 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for the damaged copies")
+    parser.add_argument("--level", default="lane", choices=["lane", "lane_compact"])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    code, clean, output = run_check("lane", args.placed, args.start, args.settings)
+    code, clean, output = run_check(args.level, args.placed, args.start, args.settings)
     library = check.read_library([])
     design = check.read_def(args.placed, library)
     start_design = check.read_def(args.start, library)
@@ -165,7 +184,8 @@ def main():
 
     shown = 0
     missed = 0
-    for number, (title, rule, target, damage) in enumerate(CASES, 1):
+    cases = [case for case in CASES if case[1] != "outline" or "core_rows" in check.LEVELS[args.level]]
+    for number, (title, rule, target, damage) in enumerate(cases, 1):
         placed, start, settings = args.placed, args.start, list(args.settings)
         try:
             if target == "placed":
@@ -187,7 +207,7 @@ def main():
             missed += 1
             continue
 
-        code, rules, output = run_check("lane", placed, start, settings)
+        code, rules, output = run_check(args.level, placed, start, settings)
         if clean.get(rule) != "PASS":
             verdict, text = False, f"'{rule}' is {clean.get(rule, 'missing')} on the clean copy, so nothing is shown"
         elif rules.get(rule) == "FAIL" and code != 0:
