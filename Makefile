@@ -158,11 +158,17 @@ $(1)-final: $(2)/5_final.odb
 $(1)-gds: $(2)/final.gds
 $(1)-views: $(addprefix $(2)/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
 
+# The placed lane's global-route usage, drawn into a committed picture, with its fullest windows.
+$(1)-congestion: $(2)/2_place.odb
+	@mkdir -p doc/images
+	DATABASE=$(2)/2_place.odb MAP=$(2)/congestion.txt $$($(1)_RUN) -log $(2)/congestion.log flow/congestion.tcl
+	$(PYTHON) scripts/congestion_map.py $(2)/congestion.txt --png doc/images/$(1)_congestion.png
+
 # A whole run takes about 15 minutes and much memory.
 $(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(2)/signoff
 
-.PHONY: $(addprefix $(1)-,floorplan place abstract cts route final gds views signoff)
+.PHONY: $(addprefix $(1)-,floorplan place abstract cts route final gds views congestion signoff)
 endef
 
 $(eval $(call lane_layout,sdm_lane,$(LANE),flow/levels/sdm_lane.tcl))
