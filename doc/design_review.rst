@@ -169,3 +169,119 @@ that last exercised it.
      - low
      - none in hardware; the integration notes say so.
      - Integration notes, Revisions
+
+Compact derivative
+------------------
+
+The specification's review of the derivative's goals gave CD-1 to CD-5. The derivative's plan then had a fresh
+review of its own, by a reviewer who read only the requirements, the plan's section on the derivative and the
+limits files (CR-1 to CR-11). Cases that needed the release's layout or run records, which that reviewer did not
+have, were answered from them here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover and result
+   * - CD-1
+     - The top's area goal missed the grid rounding of the top's floorplan rules.
+     - high
+     - the top goal derives from the lane goal through the same rules, with two sites of rounding (46,900 um2).
+     - ``die_area_um2`` in the top's whole run: 46,457 um2 (R16)
+   * - CD-2
+     - The lane goal left no room for the changes' cells.
+     - high
+     - the lane goal is 7,700 um2, about 57.5% with the changes' cells.
+     - ``die_area_um2`` in the lane's whole run: 7,642.3 um2; the floorplan check reads 58.08% (R15)
+   * - CD-3
+     - The power ceilings of the lane and the top contradicted each other.
+     - high
+     - lane at most 20.7 mW, top at most 4 x 20.7 + 16.3 + 1.0, rounded to 100.2 mW.
+     - ``power_mw`` in both whole runs: 20.67 mW (R15) and 100.04 mW (R16)
+   * - CD-4
+     - 60% utilization was not founded, and the release's fullest tile would scale past 100%.
+     - medium
+     - 57.5% goal; the trees spread by the floorplan if needed; utilization confirmed at global routing first.
+     - R15: no overflow at placement or routing, fullest area 98% and 96% of what detailed routing can fill, three
+       placement densities compared, no violation after detailed routing
+   * - CD-5
+     - Publishing the lock would fail CI's ``lock`` check.
+     - medium
+     - the first commit of the derivative copies the lock in.
+     - ``lock`` passes in both whole runs (R15, R16)
+   * - CR-1
+     - The plan said that a density target of 0.70 spreads the trees; a target is a bound for every bin and packs
+       them like the rest. The fullest tile scales to 105 to 121%, and the plan gave no bars.
+     - high
+     - the plan states the bars (no overflow, no tile over what detailed routing can fill, no violation after
+       detailed routing); lower targets were tried.
+     - R15: 0.62, 0.66 and 0.70 all route clean, within 2 ps of each other; the fullest area was 98% (0.70), 93%
+       (0.62) and 91% (0.66) at placement; 0.70 kept
+   * - CR-2
+     - The 82 um north of the label SRAM is really 63 um, because the coordinate SRAM fills the west 18.9 um over
+       the whole height; the 21 rows above it are gone, and the east strip halves.
+     - high
+     - the plan derives the four regions and their areas.
+     - R15, ``scripts/lane_regions.py``: every region's density rises by 1.2 to 1.3 times (crossbar 47.5 to 61.0%,
+       north 49.3 to 60.2%, east 39.0 to 52.0%)
+   * - CR-3
+     - The lane's west and east margins were not stated; at 2.16 um a side the lane and top goals fail.
+     - medium
+     - the plan states 1.08 um west and east, 2.16 um south and north; the floorplan stops over 7,700 um2.
+     - R15 floorplan log: core 82.080 x 86.400 um, die 84.24 x 90.72 um
+   * - CR-4
+     - 58% departs from the requirements' 46% starting utilization.
+     - high
+     - the derivative is asked for by its own specification, whose locked goals force the higher utilization;
+       the release lanes keep 46%, and the plan and README state the departure.
+     - floorplan check of each level at its own target: 45.89% (release), 58.08% (compact)
+   * - CR-5
+     - Pins: the ``scale`` span was ambiguous, every west pin now faces the coordinate SRAM, and about half of the
+       LLR pins face the narrow east strip.
+     - low
+     - ``scale`` counts from the label SRAM's side; the spans stay, since the pitches hold.
+     - R15: pin sides pass and the lane's port paths meet their budgets (setup +38.9 ps at SS); R16: the top's
+       output paths have +46.2 ps (``dec_valid[3]``) at SS
+   * - CR-6
+     - The stage 9 compare of ECO 2 was not in the 460 ps placement reserve, and the threshold's crossing from
+       ``hclk`` was not stated.
+     - medium
+     - the derivative synthesizes the compare in, so the valid path is timed from placement; the crossing is the
+       release's (the ``LOAD`` handshake, a qualified crossing in the top's sign-off).
+     - R15: the valid path has +308.0 ps at placement; R16: the ECO 2 bench, with a threshold change in traffic,
+       and the top's ``crossings`` check pass
+   * - CR-7
+     - The ``sym_valid`` budget rests on the lane's clock latency at its port register, which the new tree changes.
+     - low
+     - checked by flat timing of the whole die.
+     - R16: flat timing passes; the paths from the top into the lanes, ``sym_valid``'s among them, have +32.6 ps of
+       setup at SS and +3.1 ps of hold at FF, and ``sym_valid`` is not the worst of them
+   * - CR-8
+     - At 94.23 um the block can see a single bump column of a rail if the chip's bump grid is not centred on it.
+     - medium
+     - the Integration notes require the grid centred on the block, which gives each rail two columns, and say
+       that any other alignment needs the analysis repeated.
+     - R16: IR drop 0.95% (VDD) and 1.23% (VSS) against 1.8%, with the bump sources of the compact top's grid
+       script
+   * - CR-9
+     - The lane's power goal leaves 0.14 mW, 3.3% of its cells, and the SRAMs' power is an estimate.
+     - medium
+     - power is reported at TT on the workload run, with the SRAMs apart and marked as an estimate.
+     - R15: 20.67 mW, 4.35 mW of it in cells; the goal holds by 0.03 mW
+   * - CR-10
+     - Moving the release lane's settings into a file changes the scripts of the frozen design.
+     - medium
+     - the settings keep the release's values, and the rebuilt release is compared with one built before the
+       change.
+     - R17: the release lane's databases from floorplan to final and its DEF and netlist are byte for byte those
+       built at ``bb91f91``, before the change
+   * - CR-11
+     - Rounding: the plan's lane width, core and the release's east strip were off by up to 1.5 um, and the top's
+       height terms were not given.
+     - low
+     - the plan gives the measured widths and each term of the top's height.
+     - R15 and R16 floorplan logs

@@ -111,3 +111,38 @@ LLR ports, as the Interface specification states in its section on engineering c
   that error.
 
 Everything else at the ports, the timing views' budgets and the supply model are the same in both revisions.
+
+Compact derivative
+------------------
+
+The compact derivative is the revision with both engineering changes, laid out again in a smaller outline. Its
+ports, functions, budgets, clocks and supply model are those of the revision with both changes, and ``make
+handoff`` writes its views into ``build/handoff/compact/`` with the same file names as the other two folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Compact derivative
+   * - Block outline (um)
+     - 102.06 x 515.43
+     - 94.23 x 493.02
+   * - Block area (um2)
+     - 52,605
+     - 46,457
+   * - Lane outline (um)
+     - 92.07 x 96.39
+     - 84.24 x 90.72
+   * - Lane pitch in the stack (um)
+     - 104.45
+     - 98.88
+
+Each pin stays on the same edge and in the same order. West and east pins sit beside their own lane, so they move
+with the lane stack, and the AHB pins stay between the shadow SRAMs on the north edge, which is 7.8 um shorter.
+
+The block is narrower than two bump steps. With the chip's bump grid centred on the block, as the supply model
+above assumes, each rail still has two columns of bumps over it (VDD at 9.6 and 59.6 um from the west edge, VSS at
+34.6 and 84.6 um). A grid that is not centred can leave one rail a single column, and the IR analysis must then be
+repeated with those bumps.
+

@@ -342,61 +342,76 @@ Settings of a level
   derive everything from the lane's abstract, so the top needs no settings of its own.
 
 Lane outline
-  The release lane is 92.070 x 96.390 um (8,874.6 um2); its height came from the aspect ratio. The coordinate SRAM
-  is 16.72 x 84.00 um and needs a 2.16 um halo on its north side, so 320 rows (86.40 um) is the lowest core that
-  holds it, and with the 2.16 um south and north margins the die is 90.72 um tall. Within 7,700 um2 that allows a die
-  of 84.87 um and a core of 82.71 um (1,531 sites) at most. The SRAMs and their halos take 2,556 um2 of the core. The
-  release's scan netlist with both changes holds about 2,641 um2 of cells, which at 58% utilization (the plan's
-  definition: scan cells over the core less the SRAMs and halos) gives a core of about 82.3 x 86.4 um and a die of
-  about 7,660 um2. The derivative's setting is 58% and 320 rows; the floorplan stops if the die comes out over
-  7,700 um2. The release was at 46%.
+  The release lane is 92.070 x 96.390 um (8,874.6 um2); its height came from the aspect ratio. The lane's margins
+  are 1.08 um on the west and east and 2.16 um on the south and north, as in the release. The coordinate SRAM is
+  16.72 x 84.00 um and needs a 2.16 um halo on its north side, so 320 rows (86.40 um) is the lowest core that holds
+  it, and the die is 90.72 um tall. Within 7,700 um2 that allows a die of 84.87 um and a core of 82.674 um
+  (1,531 sites) at most. The SRAMs and their halos take 2,556 um2 of the core. The release's scan netlist with both
+  changes holds about 2,641 um2 of cells, which at 58% utilization (the plan's definition: scan cells over the core
+  less the SRAMs and halos) gives a core of about 82.3 x 86.4 um and a die of about 7,660 um2. The derivative's
+  setting is 58% and 320 rows, and the floorplan stops if the die comes out over 7,700 um2. The requirements' 46%
+  starting utilization holds for the release lanes; the derivative departs from it to meet its outline goal.
+
+Regions
+  The coordinate SRAM and its halo fill the west 18.88 um of the core over its whole height, because 0.24 um is
+  left above it, less than a row. The release had 21 rows there (112 um2). The rest of the core is the crossbar
+  between the SRAMs' halos (33.66 x 44.16 um, as in the release), the rows north of the label SRAM (63.2 x 42.2 um,
+  against 71.0 x 47.9 um) and the rows east of it (8.5 um wide, against 16.3 um). Every region's density rises by
+  about the ratio of the utilizations (1.26), and placement is left to share the cells among them.
 
 Crossbar and the east side
   The crossbar stays 38 um between the SRAMs' pin edges, as in the release, because the distance units and tree
-  leaves that fill it are the same. The coordinate SRAM's pin edge lies 16.72 um from the west core edge and the label
-  SRAM with its halo ends about 74 um from it, so about 8.5 um of rows remain east of the label SRAM (17.8 um in the
-  release), and the full width of 82 um north of it (42 um of rows) holds the tree roots, the argmin, the decision
-  select and the LLR units with their east-edge port registers. The LLR units therefore sit above the label SRAM
-  and reach the east edge over 10 um instead of 20.
+  leaves that fill it are the same. The tree roots, the argmin, the decision select and the LLR units with their
+  east-edge port registers sit in the 63 um north of the label SRAM, and the LLR units reach the east edge over
+  about 10 um instead of 20.
 
 Pins
   The west edge is 90.72 um (96.39 in the release). The symbol inputs (17 pins) keep 55 to 95% of the height
   (36.3 um) and the decision outputs (17 pins) 15 to 50% (31.8 um): 2.1 um and 1.9 um a pin on M6, against a minimum
   of two tracks. The LLR outputs (37 pins) keep 10 to 90% of the east edge (72.6 um). The north groups are set by
   the SRAM pin edges, which do not move, so the table bus (128 + 64 pins), the address and control, the error bus
-  and ``spare_in`` keep their release spans; ``scale`` (12 pins) gets the 4.7 um from 6 um east of the label SRAM to
-  the core edge, 0.39 um a pin on M5.
+  and ``spare_in`` keep their release spans. ``scale`` (12 pins) gets the 4.7 um from 6 um east of the label SRAM's
+  east side (not its halo) to the core's east edge, 0.39 um a pin on M5. Every west pin now faces the coordinate
+  SRAM, so the symbol and decision wires cross it on M5 and M6 to their port registers, about 21 um from the pins.
 
 Congestion
   The release lane's first global route had 1,834 tracks of overflow before repair, and its final one 17.7% average
   usage, with the fullest tile at 83% over the trees north-west of the label SRAM. Density rises about 1.26 times
   (46% to 58%), and the crossbar's wires do not get shorter, so that tile would reach about 105% if everything
-  scaled. Placement spreads cells to a target density of 0.70 (0.58 in the release) so that the trees are not packed
-  as tightly as the rest. Each floorplan is judged at placement and at global route, by overflow and the fullest
-  tiles. If the tiles over the trees overflow, the floorplan spreads them (placement padding on the tree cells, a
-  partial blockage north-west of the label SRAM, a wider crossbar) before any detailed route, not the router.
+  scaled. The placement target density is an upper bound for every bin, so it packs the trees like the rest: 0.70
+  keeps the ratio of target to utilization of the release (0.58 at 46%), and lower targets are tried at placement
+  and global route. Each floorplan is judged there, by overflow and the fullest tiles, with these bars: no overflow
+  after global route, no tile over what detailed routing can fill, and no violation left by the detailed router.
+  If the tiles over the trees overflow, the floorplan spreads them (placement padding on the tree cells, a partial
+  blockage north-west of the label SRAM, a wider crossbar) before any detailed route, not the router. The outline
+  leaves only 0.2 um of width for a wider crossbar, so padding and blockages come first.
 
 Timing
   The clock, the uncertainty, OCV and every port budget stay. The lane's port budgets remain the project's own and
   are derived from the top's as in Budgets. The compact top's lanes are 5.67 um lower each, so ``sym_valid``'s
   trunk from its pin to lane 0 and lane 3 is about 8.5 um shorter than the 157 um of R08, and its 688 ps lane budget
-  keeps its reserve. The ECO 2 compare sits in stage 9 on the decision valid, which had 460 ps of reserve in the
-  release at placement; in the denser lane the stage 9 data path is the one to watch, since the tree roots move
-  closer to the LLR units.
+  keeps its reserve. That budget assumes the lane's ``sym_valid`` register on the ungated branch of the lane's tree,
+  early against the lane's mean as in Budgets, which flat timing of the whole die checks on the derivative's own
+  tree. The ECO 2 compare sits in stage 9 on the decision valid. In the release it went onto the routed lane, whose
+  valid path had about 500 ps to spare before it; the derivative synthesizes it in, so that path is timed from
+  placement on, beside the stage 9 data path, whose argmin and LLR difference come closer in the denser lane.
 
 Top
-  The top's floorplan script derives the die from the lane's abstract: the die is the lane's width plus 9.99 um
-  (two 5 um margins on the 0.192 um block grid, rounded to sites), and 4 x 90.72 um of lanes, four 8 um channels,
-  the 92 um strip, the south margin and the grid rounding give 493.02 um of height. With the derivative's lane of
-  84.24 um that is a die of 94.23 x 493.02 um (46,460 um2); a lane at its bound of 84.87 um gives 46,770 um2. The
-  strip between the shadow SRAMs narrows from about 68 to 59 um, against about 1,000 um2 of the top's own cells.
+  The top's floorplan script derives the die from the lane's abstract. The die is the lane's width plus 9.99 um (two
+  5 um margins on the 0.192 um block grid, rounded to sites). Its height is the 4.992 um south margin, four lanes
+  with an 8 um channel above each, each lane's step rounded up to the 0.192 um grid, and the 92 um strip, with the
+  core rounded up to whole rows and two rows of margin: 493.02 um for lanes of 90.72 um. With the derivative's lane
+  of 84.24 um that is a die of 94.23 x 493.02 um (46,457 um2); a lane at its bound of 84.834 um gives 46,750 um2. The
+  strip between the shadow SRAMs narrows from about 68 to 61 um, against about 1,000 um2 of the top's own cells.
   Channels stay 8 um.
 
 Power grid and IR drop
   The lane keeps its grid: rails on M1 and M2, M5 every 2.7 um and M6 every 5.4 um, and M5 straps over the SRAMs.
   The same lane power in a core 14% smaller raises the lane's drop from about 0.25% to about 0.3%, against its
-  0.7% share. The top keeps its M7 to M9 mesh and its bumps every 50 um; its drop is judged with the bump sources
-  that the compact top's grid script writes (``signoff/sdm_top_compact.sources.toml``).
+  0.7% share. The top keeps its M7 to M9 mesh and its bumps every 50 um, the pattern centred on the die. At 94.23 um
+  wide that still gives each rail two columns of bumps, but a chip grid that is not centred on the block can leave
+  one, which the release's 102 um could not; the Integration notes state the alignment. The drop is judged with
+  the bump sources that the compact top's grid script writes (``signoff/sdm_top_compact.sources.toml``).
 
 Power
   The limits count each lane at its own run's power: 99.56 mW = 4 x 20.56 mW of lanes + 16.3 mW of shadow SRAMs +

@@ -158,6 +158,36 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 2,903 / 2,922 (lane), 776 / 791 (top)
      - ``r14_release.rst``
+   * - R15
+     - compact lane
+     - sign-off, SIGNOFF PASS (recorded); three placement densities routed
+     - +38.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,885
+     - ``r15_compact_lane.rst``
+   * - R16
+     - compact top
+     - sign-off, SIGNOFF PASS (recorded); own checks pass
+     - +30.6; flat +32.6
+     - 0
+     - +8.5; flat +3.1
+     - 0
+     - 0
+     - 826 (own cells)
+     - ``r16_compact_top.rst``
+   * - R17
+     - ECO 1 top
+     - whole sign-off, SIGNOFF PASS (recorded)
+     - +33.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - as the base
+     - ``r17_eco1_top.rst``
 
 RTL freeze
 ----------

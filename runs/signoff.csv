@@ -16,6 +16,23 @@ sdm_lane,setup_slack_ns,0.026535
 sdm_lane,synth_cells,15759
 sdm_lane,timed_endpoints,15796
 sdm_lane,wire_length_um,87803
+sdm_lane_compact,bench_decision_latency,9
+sdm_lane_compact,bench_llrs_per_cycle,24
+sdm_lane_compact,bench_stream_end_ns,12133.1
+sdm_lane_compact,bench_stream_start_ns,9047.8
+sdm_lane_compact,bench_symbols_per_cycle,4
+sdm_lane_compact,cell_area_um2,2885.18
+sdm_lane_compact,core_area_um2,5458.75
+sdm_lane_compact,die_area_um2,7642.25
+sdm_lane_compact,excepted_endpoints,0
+sdm_lane_compact,exceptions,2
+sdm_lane_compact,hold_slack_ns,0.009383
+sdm_lane_compact,period_ns,0.888889
+sdm_lane_compact,power_mw,20.6682
+sdm_lane_compact,setup_slack_ns,0.038936
+sdm_lane_compact,synth_cells,15802
+sdm_lane_compact,timed_endpoints,15844
+sdm_lane_compact,wire_length_um,84071
 sdm_lane_eco1,bench_decision_latency,9
 sdm_lane_eco1,bench_llrs_per_cycle,24
 sdm_lane_eco1,bench_stream_end_ns,12133.1
@@ -70,6 +87,42 @@ sdm_top,setup_slack_ns,0.033114
 sdm_top,synth_cells,2100
 sdm_top,timed_endpoints,5913
 sdm_top,wire_length_um,171643
+sdm_top_compact,bench_decision_latency,9
+sdm_top_compact,bench_llrs_per_cycle,24
+sdm_top_compact,bench_stream_end_ns,12133.1
+sdm_top_compact,bench_stream_start_ns,9047.8
+sdm_top_compact,bench_symbols_per_cycle,4
+sdm_top_compact,cell_area_um2,825.855
+sdm_top_compact,core_area_um2,45930.5
+sdm_top_compact,die_area_um2,46457.3
+sdm_top_compact,excepted_endpoints,1282
+sdm_top_compact,exceptions,15
+sdm_top_compact,hold_slack_ns,0.008525
+sdm_top_compact,max_delays_ns,10.8889
+sdm_top_compact,period_ns,0.888889
+sdm_top_compact,power_mw,100.04
+sdm_top_compact,setup_slack_ns,0.030639
+sdm_top_compact,synth_cells,2120
+sdm_top_compact,timed_endpoints,6085
+sdm_top_compact,wire_length_um,169316
+sdm_top_eco1,bench_decision_latency,9
+sdm_top_eco1,bench_llrs_per_cycle,24
+sdm_top_eco1,bench_stream_end_ns,12133.1
+sdm_top_eco1,bench_stream_start_ns,9047.8
+sdm_top_eco1,bench_symbols_per_cycle,4
+sdm_top_eco1,cell_area_um2,775.831
+sdm_top_eco1,core_area_um2,52050.2
+sdm_top_eco1,die_area_um2,52604.8
+sdm_top_eco1,excepted_endpoints,1082
+sdm_top_eco1,exceptions,15
+sdm_top_eco1,hold_slack_ns,0.00806
+sdm_top_eco1,max_delays_ns,10.8889
+sdm_top_eco1,period_ns,0.888889
+sdm_top_eco1,power_mw,99.4538
+sdm_top_eco1,setup_slack_ns,0.033294
+sdm_top_eco1,synth_cells,2100
+sdm_top_eco1,timed_endpoints,5913
+sdm_top_eco1,wire_length_um,171643
 sdm_top_eco2,bench_decision_latency,9
 sdm_top_eco2,bench_llrs_per_cycle,24
 sdm_top_eco2,bench_stream_end_ns,12133.1

@@ -10,38 +10,43 @@ that are copied into all lanes in one burst, and the noise estimator that sets t
 
 ## Status
 
-Release 1.0 is commit `7032d08`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout rebuilt every
-level of the base revision and of the revision with both engineering changes (ECO 1, LLR rounding; ECO 2, decision
-threshold) to GDS, gave SIGNOFF PASS with the release bars at the lane and at the top of both, and the project's own
-checks passed on every layout: flat timing of the whole die, port-register skew, scan shift through all 52 chains,
-the four-state reset run, SLVT share, the floorplan check, the ECO cell counts and the equivalence proofs of the
-changes. It wrote the hand-off views of both revisions (R14, 33 of 33 steps, 64 minutes). RTL is frozen at commit
+Release 1.0 is commit `7032d08`: the base revision and the revision with both engineering changes (ECO 1, LLR
+rounding; ECO 2, decision threshold), signed off at the lane and at the top (R14). RTL is frozen at commit
 `eaeed4f`; the changes are the patches in `eco/`, applied by `make` to a copy.
 
-Figures below come from R14 unless a run is named. Later commits changed documents and CI only; CI passed 14 of
-14 on a clean clone of `95dfad1` with an empty HOME.
+The compact derivative is the revision with both changes implemented again from synthesis in a smaller outline:
+a lane of 84.24 x 90.72 um (13.9% smaller) and a die of 94.23 x 493.02 um (11.7% smaller), at the same clock,
+budgets and limits. Both of its levels are signed off with SIGNOFF PASS (R15, R16), and the ECO 1 revision's top
+now has a whole sign-off run of its own (R17). Release 1.1, one clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` over every level of every revision with the derivative included, has not run yet.
 
-| Target | Limit | Base | ECO 2 | Run |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +26.5 ps | +26.6 ps | R14, sign-off PASS |
-| Core clock, top (lanes by their views) | 888.9 ps | setup +33.1 ps (`sym_valid`) | +39.5 ps | R14, sign-off PASS |
-| Core clock, whole die flat | 888.9 ps | setup +35.0 ps (SS), hold +7.8 ps (FF) | +32.3 ps, +6.3 ps | R14, `make flat-timing` |
-| Hold at FF | 0 ps | lane +7.8 ps, top +8.1 ps | +7.7 ps, +8.5 ps | R14 |
-| Fabric clock `hclk`, asynchronous | 2.5 ns | met; crossings check passes | same | R14 |
-| Scan shift, both clocks | 10 ns | 52 chains, 15,941 flops shift clean | 16,004 flops | R14, `make scan-shift-top` |
-| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes | same | R14 |
-| Port registers from the mean arrival | 44.4 ps | 17.0 ps (flat, SS) | 17.0 ps | R14, `make port-skew` |
-| Outline, lane and die | 8,880 and 52,610 um2 | 8,874.6 and 52,605 um2 | same | R14 |
-| Routing layers | lane M6, top M7, power M8/M9 | as set; routing check passes | same | R14 |
-| Static IR drop, lane share | 0.7% | 0.25% | 0.25% | R14 |
-| Static IR drop, top share | 1.8% | 1.24% (VDD) | 1.24% | R14 |
-| SLVT share | 35% | 4.6% lane, 6.5% whole die | 4.7%, 6.6% | R14, `make vt-share-final` |
-| Throughput | 4 symbols, 24 LLRs a cycle | 4, 24 | 4, 24 | bench `test=workload` |
-| Decision latency, symbol pin to decision pin | 9 cycles | 9 | 9 | bench `test=workload` |
-| DRC, LVS | clean | clean | clean | R14 |
-| Cells added plus moved by a change, lane / top | under 2% (374 / 121) | | 77 and 89 / 0 and 108 | R14, `make sdm_lane_eco2-count` |
-| Placed cells | requirements' estimate about 98,000; plan 80,973 | 80,973 (4 x 18,721 lane, 6,093 top) | 81,686 (4 x 18,887 lane, 6,142 top) | R10, R14 |
-| SRAMs | 10 | 10 | 10 | |
+Figures below come from R14 for the release and from R15 and R16 for the derivative, all at the commits those
+records name.
+
+| Target | Limit | Base | ECO 2 | Compact | Run |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +26.5 ps | +26.6 ps | +38.9 ps | R14, R15, sign-off PASS |
+| Core clock, top (lanes by their views) | 888.9 ps | setup +33.1 ps | +39.5 ps | +30.6 ps | R14, R16, sign-off PASS |
+| Core clock, whole die flat | 888.9 ps | setup +35.0 ps (SS), hold +7.8 ps (FF) | +32.3 ps, +6.3 ps | +32.6 ps, +3.1 ps | `make flat-timing` |
+| Hold at FF | 0 ps | lane +7.8 ps, top +8.1 ps | +7.7 ps, +8.5 ps | +9.4 ps, +8.5 ps | sign-off |
+| Fabric clock `hclk`, asynchronous | 2.5 ns | met; crossings check passes | same | same | sign-off |
+| Scan shift, both clocks | 10 ns | 52 chains, 15,941 flops shift clean | 16,004 flops | 16,004 flops | `make scan-shift-top` |
+| Uncertainty, derates, port budgets (west 578 ps, east 400 ps, north 1.125 ns) | specification | sign-off `sdc` passes | same | same | sign-off |
+| Port registers from the mean arrival | 44.4 ps | 17.0 ps (flat, SS) | 17.0 ps | 19.2 ps (SS), 23.7 ps (FF) | `make port-skew` |
+| Outline, lane | 8,880 um2; compact 7,700 um2 | 8,874.6 um2 | same | 7,642.3 um2 | sign-off goals |
+| Outline, die | 52,610 um2; compact 46,900 um2 | 52,605 um2 | same | 46,457 um2 | sign-off goals |
+| Power on the workload, lane / top | compact 20.7 / 100.2 mW | 20.53 / 99.41 mW | 20.56 / 99.56 mW | 20.67 / 100.04 mW | sign-off (SRAM power estimated) |
+| Lane utilization at the floorplan | 46%; compact by its outline | 45.9% | same | 58.1% | floorplan check |
+| Routing layers | lane M6, top M7, power M8/M9 | as set; routing check passes | same | same | sign-off |
+| Static IR drop, lane share | 0.7% | 0.25% | 0.25% | 0.25% | sign-off |
+| Static IR drop, top share | 1.8% | 1.24% (VDD) | 1.24% | 1.23% (VSS) | sign-off |
+| SLVT share | 35% | 4.6% lane, 6.5% whole die | 4.7%, 6.6% | 6.0%, 7.8% | `make vt-share-final` |
+| Throughput | 4 symbols, 24 LLRs a cycle | 4, 24 | 4, 24 | 4, 24 | bench `test=workload` |
+| Decision latency, symbol pin to decision pin | 9 cycles | 9 | 9 | 9 | bench `test=workload` |
+| DRC, LVS | clean | clean | clean | clean | sign-off |
+| Cells added plus moved by a change, lane / top | under 2% (374 / 121) | | 77 and 89 / 0 and 108 | not a change | `make sdm_lane_eco2-count` |
+| Placed cells | requirements' estimate about 98,000; plan 80,973 | 80,973 (4 x 18,721 lane, 6,093 top) | 81,686 (4 x 18,887 lane, 6,142 top) | see R15, R16 | R10, R14 |
+| SRAMs | 10 | 10 | 10 | 10 | |
 
 The plan's size is the measured one: K = 8 is the largest allowed, every unit is at full function, and the plan's
 Derived sizes section says which units came out smaller than the requirements' estimate and why. Nothing was
@@ -49,13 +54,19 @@ added or cut.
 
 What is open:
 
-- The ECO 1 revision's top has no whole sign-off run: its DEF equals the base's byte for byte, and sign-off refuses
-  a frozen start equal to the final layout. A byte compare (`make sdm_top_eco1-same`) stands in. Its lane is signed
-  off, and the revision handed over is ECO 2, which contains it.
+- Release 1.1 has not run: until it does, the derivative's figures come from its own runs (R15, R16), not from one
+  clean-checkout build of everything.
+- The derivative's lanes start at 58% utilization, not the requirements' 46%, because its locked outline goal
+  allows no less; the release lanes keep 46%.
+- Thin margins in the derivative: power 0.03 mW under the lane's goal and 0.16 mW under the top's, and flat hold at
+  FF +3.1 ps (a symbol input into lane 1).
+- The ECO 1 top's whole run has no frozen check, because sign-off refuses a frozen start equal to the final layout;
+  the byte compare of its DEF with the base's (`make sdm_top_eco1-same`) is the evidence that nothing moved.
 - ECO 1 rounds ties toward plus infinity for both signs, so the LLRs are not symmetric at exact ties. The FEC team's
   acceptance of that rule is assumed, not recorded (review item ER-7).
-- Thin hold margins: 6 to 8 ps at FF at every level. Sign-off's DRC samples windows of the die (115 of 572 at the
-  top) rather than all of it. The fakeram SRAMs are empty cells in the GDS, and their power is an estimate.
+- Thin hold margins: 6 to 9 ps at FF at every level of the release. Sign-off's DRC samples windows of the die (115 of
+  572 at the top) rather than all of it. The fakeram SRAMs are empty cells in the GDS, and their power is an
+  estimate.
 - A release counts only the main bench for mutants, so the lane reads 18 of 20 control mutants there; the lane's own
   bench (`tb/sdm_lane_tb.sv`) catches the other two in a normal run (R11).
 
@@ -78,12 +89,13 @@ machine's sign-off command `signoff`, which judges every level. ASAP7 is read fr
 
 | Command | What it does |
 |---|---|
-| `make ci THREADS=8` | the test command: the sign-off function checks of both levels (bench, coverage, mutants), the revisions' benches, the cone copy's self-test, the four-state run, the lane flow through placement with its layout and floorplan checks, equivalence and scan shift of the placed lane, and the early sign-off of both levels |
+| `make ci THREADS=8` | the test command: the sign-off function checks of both levels (bench, coverage, mutants), the revisions' benches, the cone copy's self-test, the four-state run, the lane flow through placement with its layout and floorplan checks, equivalence and scan shift of the placed lane, the derivative's lane through placement with its floorplan check, and the early sign-off of all four levels |
 | `make synth`, `make eco-synth` | synthesis of both levels, and of each revision's patched RTL |
 | `make sdm_lane-gds`, `make sdm_top-gds` | a level of the base from synthesis to GDS |
 | `make sdm_lane_eco2-gds`, `make sdm_top_eco2-gds` | the engineering changes on the routed databases, ECO 1 first |
 | `make signoff SIGNOFF_FLAGS=--release` | every level of every revision from a clean checkout to GDS, the sign-off command on each, the project's own checks and the hand-off |
-| `make handoff` | the hand-off views of the base and of ECO 2 in `build/handoff/base/` and `build/handoff/eco2/` |
+| `make sdm_lane_compact-gds`, `make sdm_top_compact-gds` | the compact derivative from synthesis to GDS, in `build/compact/` |
+| `make handoff` | the hand-off views of the base, of ECO 2 and of the derivative in `build/handoff/base/`, `build/handoff/eco2/` and `build/handoff/compact/` |
 | `make cases` | regenerates the test tables in `tests/cases/` from the model |
 
 `make` rebuilds a stage when the content of its inputs changes. `THREADS` sets the thread count (4 by default).
