@@ -158,6 +158,20 @@ $(1)-final: $(2)/5_final.odb
 $(1)-gds: $(2)/final.gds
 $(1)-views: $(addprefix $(2)/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
 
+# The pictures are committed, so they are written only on request.
+$(1)-picture: $(2)/2_place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(2)/placed.def PNG=doc/images/$(1)_placed.png \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(2)/picture.log 2>&1
+
+$(1)-routed-picture: $(2)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(2)/final.def PNG=doc/images/$(1)_routed.png PIXELS=360 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(2)/routed_picture.log 2>&1
+
+$(1)-early: $(2)/2_place.odb
+	signoff run signoff/$(1).toml --early $(2)/placed.def -j $$(THREADS) --out $(2)/early
+
 # The placed lane's global-route usage, drawn into a committed picture, with its fullest windows.
 $(1)-congestion: $(2)/2_place.odb
 	@mkdir -p doc/images
@@ -168,26 +182,11 @@ $(1)-congestion: $(2)/2_place.odb
 $(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(2)/signoff
 
-.PHONY: $(addprefix $(1)-,floorplan place abstract cts route final gds views congestion signoff)
+.PHONY: $(addprefix $(1)-,floorplan place abstract cts route final gds views picture routed-picture early congestion \
+    signoff)
 endef
 
 $(eval $(call lane_layout,sdm_lane,$(LANE),flow/levels/sdm_lane.tcl))
-
-# The pictures are committed, so they are written only on request.
-sdm_lane-picture: $(LANE)/2_place.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/placed.def PNG=doc/images/sdm_lane_placed.png \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture.log 2>&1
-
-sdm_lane-routed-picture: $(LANE)/final.def
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def PNG=doc/images/sdm_lane_routed.png PIXELS=360 \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/routed_picture.log 2>&1
-
-sdm_lane-early: $(LANE)/2_place.odb
-	signoff run signoff/sdm_lane.toml --early $(LANE)/placed.def --out $(LANE)/early
-
-.PHONY: sdm_lane-picture sdm_lane-routed-picture sdm_lane-early
 
 # TOP LAYOUT
 # Floorplan with the lanes, the shadow SRAMs, the grid and the scan swap, then placement with the top's own
@@ -244,33 +243,29 @@ $(1)-route: $(2)/4_route.odb
 $(1)-final: $(2)/final.def
 $(1)-gds: $(2)/final.gds
 
+# The pictures are committed, so they are written only on request.
+$(1)-picture: $(2)/place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(2)/placed.def LANE_LEF=$(3)/sdm_lane.lef PNG=doc/images/$(1)_placed.png \
+	    $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(2)/picture.log 2>&1
+
+$(1)-routed-picture: $(2)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(2)/final.def LANE_LEF=$(3)/views/sdm_lane.lef PNG=doc/images/$(1)_routed.png \
+	    $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(2)/routed_picture.log 2>&1
+
+$(1)-early: $(2)/place.odb
+	signoff run signoff/$(1).toml --early $(2)/placed.def -j $$(THREADS) --out $(2)/early
+
 # The levels check needs the lane's own whole run on the same GDS, so that run comes first. A whole run takes
 # much memory.
 $(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v $(call lane_routed_views,$(3)) $(3)/final.gds
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $(2)/signoff
 
-.PHONY: $(addprefix $(1)-,floorplan place cts route final gds signoff)
+.PHONY: $(addprefix $(1)-,floorplan place cts route final gds picture routed-picture early signoff)
 endef
 
 $(eval $(call top_layout,sdm_top,$(TOP),$(LANE)))
-TOP_ROUTED_VIEWS = $(call lane_routed_views,$(LANE))
-
-# The pictures are committed, so they are written only on request.
-sdm_top-picture: $(TOP)/place.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/placed.def LANE_LEF=$(LANE)/sdm_lane.lef PNG=doc/images/sdm_top_placed.png \
-	    $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
-
-sdm_top-routed-picture: $(TOP)/final.def
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LANE_LEF=$(LANE)/views/sdm_lane.lef \
-	    PNG=doc/images/sdm_top_routed.png $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl \
-	    > $(TOP)/routed_picture.log 2>&1
-
-sdm_top-early: $(TOP)/place.odb
-	signoff run signoff/sdm_top.toml --early $(TOP)/placed.def --out $(TOP)/early
-
-.PHONY: sdm_top-picture sdm_top-routed-picture sdm_top-early
 
 # TEST CASES
 cases:
@@ -872,12 +867,6 @@ $(COMPACT_TOP)/synth.v: $(BUILD)/stamps/sdm_top_compact.synth $(ECO2)/src/design
 $(eval $(call lane_layout,sdm_lane_compact,$(COMPACT_LANE),flow/levels/sdm_lane_compact.tcl))
 $(eval $(call top_layout,sdm_top_compact,$(COMPACT_TOP),$(COMPACT_LANE)))
 
-sdm_lane_compact-early: $(COMPACT_LANE)/2_place.odb
-	signoff run signoff/sdm_lane_compact.toml --early $(COMPACT_LANE)/placed.def -j $(THREADS) --out $(COMPACT_LANE)/early
-
-sdm_top_compact-early: $(COMPACT_TOP)/place.odb
-	signoff run signoff/sdm_top_compact.toml --early $(COMPACT_TOP)/placed.def -j $(THREADS) --out $(COMPACT_TOP)/early
-
 # The floorplan checks of the derivative, with its own utilization.
 floorplan-lane-compact: $(COMPACT_LANE)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py lane_compact $(COMPACT_LANE)/placed.def --start $(COMPACT_LANE)/1_floorplan.def \
@@ -891,23 +880,6 @@ floorplan-top-compact: $(COMPACT_TOP)/place.odb
 sdm_top_compact-sources: $(COMPACT_TOP)/floorplan.odb
 	cp $(COMPACT_TOP)/power_sources.toml signoff/sdm_top_compact.sources.toml
 
-# The pictures are committed, so they are written only on request.
-sdm_lane_compact-picture: $(COMPACT_LANE)/2_place.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_LANE)/placed.def PNG=doc/images/sdm_lane_compact_placed.png \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_LANE)/picture.log 2>&1
-
-sdm_lane_compact-routed-picture: $(COMPACT_LANE)/final.def
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_LANE)/final.def PNG=doc/images/sdm_lane_compact_routed.png PIXELS=360 \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_LANE)/routed_picture.log 2>&1
-
-sdm_top_compact-routed-picture: $(COMPACT_TOP)/final.def
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_TOP)/final.def LANE_LEF=$(COMPACT_LANE)/views/sdm_lane.lef \
-	    PNG=doc/images/sdm_top_compact_routed.png $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl \
-	    > $(COMPACT_TOP)/routed_picture.log 2>&1
-
 # Equivalence of the routed netlists with the RTL, the top's with the lanes as black boxes.
 sdm_lane_compact-equiv: private override BUILD := $(COMPACT)
 sdm_lane_compact-equiv: $(COMPACT_LANE)/final.v $(COMPACT_LANE)/synth.v
@@ -918,9 +890,8 @@ sdm_top_compact-equiv: $(COMPACT_TOP)/final.v $(COMPACT_TOP)/synth.v
 	$(call prove_boxed,sdm_top,$(COMPACT_TOP)/final.v,$(addprefix $(ECO2)/src/,$(TOP_RTL)),$(COMPACT_TOP)/synth_stages,\
 	    sdm_lane,clk hclk)
 
-.PHONY: sdm_lane_compact-early sdm_top_compact-early floorplan-lane-compact floorplan-top-compact \
-    sdm_top_compact-sources sdm_lane_compact-picture sdm_lane_compact-routed-picture sdm_top_compact-routed-picture \
-    sdm_lane_compact-equiv sdm_top_compact-equiv
+.PHONY: floorplan-lane-compact floorplan-top-compact sdm_top_compact-sources sdm_lane_compact-equiv \
+    sdm_top_compact-equiv
 
 # The derivative's steps of make signoff. Its RTL is ECO 2's, so its four-state run on the RTL repeats ECO 2's, and a
 # second run takes the whole die as the routed netlists.

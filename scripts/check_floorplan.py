@@ -47,22 +47,6 @@ LEVELS = {
         "signal_layer": "M6",
         "supply_layer": "M6",
     },
-    # The compact derivative's lane: 320 rows of core, the lowest that holds the coordinate SRAM and its north halo,
-    # at 58% utilization.
-    "lane_compact": {
-        "utilization": (58.0, 0.5),
-        "core_rows": 320,
-        "sides": [
-            ("west", ["sym_*", "dec_*"]),
-            ("east", ["llr*"]),
-            ("north", ["tbl_*", "scale*", "err_*", "spare_in*", "rst_n", "clk", "scan_*"]),
-        ],
-        "chains": 12,
-        "chain_flops": (300, 0.2),
-        "non_scan": [],
-        "signal_layer": "M6",
-        "supply_layer": "M6",
-    },
     "top": {
         "sides": [
             ("west", ["sym_*", "dec_*", "clk", "rst_n"]),
@@ -79,6 +63,11 @@ LEVELS = {
         "supply_layer": "M9",
     },
 }
+
+
+# The compact derivative's lane: 320 rows of core, the lowest that holds the coordinate SRAM and its north halo,
+# at 58% utilization.
+LEVELS["lane_compact"] = dict(LEVELS["lane"], utilization=(58.0, 0.5), core_rows=320)
 
 
 class ReadError(Exception):
