@@ -140,6 +140,44 @@ handoff`` writes its views into ``build/handoff/compact/`` with the same file na
 
 Each pin stays on the same edge and in the same order. West and east pins sit beside their own lane, so they move
 with the lane stack, and the AHB pins stay between the shadow SRAMs on the north edge, which is 7.8 um shorter.
+The spans below are the pins' centres along their edge, from the south-west corner, in the routed DEFs (release
+1.0 base and the derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Release 1.0 (um)
+     - Compact derivative (um)
+   * - west
+     - ``sym_valid``, ``sym_data``
+     - 58.13 to 395.15
+     - 54.93 to 387.76
+   * - west
+     - ``dec_valid``, ``dec_data``
+     - 31.76 to 366.48
+     - 28.43 to 346.96
+   * - west
+     - ``clk``
+     - 209.87
+     - 198.67
+   * - west
+     - ``rst_n``
+     - 414.83
+     - 392.46
+   * - east
+     - ``llr_valid``, ``llr_data``
+     - 32.27 to 401.42
+     - 20.62 to 383.15
+   * - north
+     - AHB-Lite, ``hclk``, ``hresetn``
+     - 19.22 to 29.00
+     - 19.21 to 29.48
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 2.03 to 99.98
+     - 2.03 to 48.68
 
 The block is narrower than two bump steps. With the chip's bump grid centred on the block, as the supply model
 above assumes, each rail still has two columns of bumps over it (VDD at 9.6 and 59.6 um from the west edge, VSS at

@@ -4,8 +4,8 @@ R15 Compact lane
 The compact lane is the RTL with both engineering changes, synthesized again and laid out with the settings of
 ``flow/levels/sdm_lane_compact.tcl``: 320 rows of core, 58% utilization and a placement density of 0.70. The
 stages ran with ``make sdm_lane_compact-views sdm_lane_compact-gds`` (4 threads, routing with 8) and the whole
-sign-off with ``make sdm_lane_compact-signoff SIGNOFF_FLAGS=--record`` at commit ``2c36861``, whose lane scripts
-equal those of later commits.
+sign-off with ``make sdm_lane_compact-signoff SIGNOFF_FLAGS=--record``, from a working tree whose flow, settings and
+Makefile rules for the lane equal those of commit ``2c36861`` and of every later commit.
 
 Floorplan and placement
 -----------------------

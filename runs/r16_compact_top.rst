@@ -4,7 +4,8 @@ R16 Compact top
 The compact top is the top's RTL with both changes, synthesized again and laid out by the release's top scripts
 around four compact lanes (R15). The top's scripts take the die from the lane's abstract, so nothing in them
 changed. The stages ran with ``make sdm_top_compact-gds`` (4 threads, routing with 8) and the whole sign-off with
-``make sdm_top_compact-signoff SIGNOFF_FLAGS=--record``, both from the tree of commit ``2c36861``.
+``make sdm_top_compact-signoff SIGNOFF_FLAGS=--record``, from a working tree whose flow equals that of commit
+``2c36861`` and of every later commit.
 
 Floorplan to routing
 --------------------
