@@ -560,8 +560,8 @@ signoff-$(1)-count: sdm_lane_$(1)-count sdm_top_$(1)-count
     scan-shift-lane scan-shift-top four-state count equiv)
 endef
 
-$(eval $(call signoff_revision,eco1,$(ECO1)/src))
-$(eval $(call signoff_revision,eco2,$(ECO2)/src))
+$(eval $(call signoff_revision,eco1,$(BUILD)/eco1/src))
+$(eval $(call signoff_revision,eco2,$(BUILD)/eco2/src))
 
 signoff-eco1-equiv: sdm_lane_eco1-equiv
 signoff-eco1-same: sdm_top_eco1-same
