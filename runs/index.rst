@@ -188,6 +188,17 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - as the base
      - ``r17_eco1_top.rst``
+   * - R18
+     - all, four revisions
+     - release 1.1, first attempt at ``6758ff1``: 48 of 50 steps, every whole run SIGNOFF PASS; two four-state steps
+       failed on a Makefile path
+     - as R14 to R17
+     - 0
+     - as R14 to R17
+     - 0
+     - 0
+     - as R14 to R17
+     - ``r18_release_1_1.rst``
 
 RTL freeze
 ----------

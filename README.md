@@ -17,8 +17,8 @@ rounding; ECO 2, decision threshold), signed off at the lane and at the top (R14
 The compact derivative is the revision with both changes implemented again from synthesis in a smaller outline:
 a lane of 84.24 x 90.72 um (13.9% smaller) and a die of 94.23 x 493.02 um (11.7% smaller), at the same clock,
 budgets and limits. Both of its levels are signed off with SIGNOFF PASS (R15, R16), and the ECO 1 revision's top
-now has a whole sign-off run of its own (R17). Release 1.1, one clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` over every level of every revision with the derivative included, has not run yet.
+now has a whole sign-off run of its own (R17). CI passed 19 of 19 in 979 s on a clean clone of `6ac1c87` with an
+empty HOME.
 
 Figures below come from R14 for the release and from R15 and R16 for the derivative, all at the commits those
 records name.
@@ -54,8 +54,9 @@ added or cut.
 
 What is open:
 
-- Release 1.1 has not run: until it does, the derivative's figures come from its own runs (R15, R16), not from one
-  clean-checkout build of everything.
+- Release 1.1 is not yet signed off as one run. Its first clean-checkout attempt (R18, `6758ff1`) gave SIGNOFF PASS
+  in all eight whole runs with the release bars, but two of its 50 steps (the ECO 1 and ECO 2 four-state runs)
+  failed on a path that the Makefile left empty; `6ac1c87` fixes that, and its run is R19.
 - The derivative's lanes start at 58% utilization, not the requirements' 46%, because its locked outline goal
   allows no less; the release lanes keep 46%.
 - Thin margins in the derivative: power 0.03 mW under the lane's goal and 0.16 mW under the top's, and flat hold at
