@@ -199,6 +199,18 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - as R14 to R17
      - ``r18_release_1_1.rst``
+   * - R19
+     - all, four revisions
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at ``6ac1c87``, 50 of 50 steps,
+       SIGNOFF PASS at all eight levels
+     - lane +26.5 / +26.6 / +26.6 / +38.9, top +33.1 / +33.3 / +39.5 / +30.6 (base / ECO 1 / ECO 2 / compact); flat
+       +35.0 / +27.4 / +32.3 / +32.6
+     - 0
+     - lane +7.8 / +7.9 / +7.7 / +9.4, top +8.1 / +8.1 / +8.5 / +8.5; flat +7.8 / +7.9 / +6.3 / +3.1
+     - 0
+     - 0
+     - as R14 to R17
+     - ``r18_release_1_1.rst``
 
 RTL freeze
 ----------

@@ -10,23 +10,26 @@ that are copied into all lanes in one burst, and the noise estimator that sets t
 
 ## Status
 
-Release 1.0 is commit `7032d08`: the base revision and the revision with both engineering changes (ECO 1, LLR
-rounding; ECO 2, decision threshold), signed off at the lane and at the top (R14). RTL is frozen at commit
+Release 1.1 is commit `6ac1c87`. One `make signoff SIGNOFF_FLAGS=--release` in a clean checkout rebuilt every level
+of four revisions from synthesis to GDS: the base, ECO 1 (LLR rounding), ECO 2 (decision threshold, with ECO 1) and
+the compact derivative. Every one of the eight levels gave SIGNOFF PASS with the release bars, and the project's
+own checks passed on every revision: flat timing of the whole die, port-register skew, scan shift through all 52
+chains, the four-state reset runs, SLVT share, the floorplan checks, the ECO cell counts, the equivalence proofs and
+the ECO 1 top's byte compare. It wrote the hand-off views of the base, ECO 2 and the derivative (R19, 50 of 50 steps,
+88 minutes). Release 1.0 is commit `7032d08` (R14), and its layouts rebuild unchanged. RTL is frozen at commit
 `eaeed4f`; the changes are the patches in `eco/`, applied by `make` to a copy.
 
 The compact derivative is the revision with both changes implemented again from synthesis in a smaller outline:
 a lane of 84.24 x 90.72 um (13.9% smaller) and a die of 94.23 x 493.02 um (11.7% smaller), at the same clock,
-budgets and limits. Both of its levels are signed off with SIGNOFF PASS (R15, R16), and the ECO 1 revision's top
-now has a whole sign-off run of its own (R17). CI passed 19 of 19 in 979 s on a clean clone of `6ac1c87` with an
-empty HOME.
+budgets and limits (R15, R16). The ECO 1 revision's top has a whole sign-off run of its own since this release
+(R17). CI passed 19 of 19 in 979 s on a clean clone of `6ac1c87` with an empty HOME.
 
-Figures below come from R14 for the release and from R15 and R16 for the derivative, all at the commits those
-records name.
+Figures below come from R19. Later commits changed documents only.
 
 | Target | Limit | Base | ECO 2 | Compact | Run |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +26.5 ps | +26.6 ps | +38.9 ps | R14, R15, sign-off PASS |
-| Core clock, top (lanes by their views) | 888.9 ps | setup +33.1 ps | +39.5 ps | +30.6 ps | R14, R16, sign-off PASS |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, lane | 888.9 ps | setup +26.5 ps | +26.6 ps | +38.9 ps | R19, sign-off PASS |
+| Core clock, top (lanes by their views) | 888.9 ps | setup +33.1 ps | +39.5 ps | +30.6 ps | R19, sign-off PASS |
 | Core clock, whole die flat | 888.9 ps | setup +35.0 ps (SS), hold +7.8 ps (FF) | +32.3 ps, +6.3 ps | +32.6 ps, +3.1 ps | `make flat-timing` |
 | Hold at FF | 0 ps | lane +7.8 ps, top +8.1 ps | +7.7 ps, +8.5 ps | +9.4 ps, +8.5 ps | sign-off |
 | Fabric clock `hclk`, asynchronous | 2.5 ns | met; crossings check passes | same | same | sign-off |
@@ -45,7 +48,7 @@ records name.
 | Decision latency, symbol pin to decision pin | 9 cycles | 9 | 9 | 9 | bench `test=workload` |
 | DRC, LVS | clean | clean | clean | clean | sign-off |
 | Cells added plus moved by a change, lane / top | under 2% (374 / 121) | | 77 and 89 / 0 and 108 | not a change | `make sdm_lane_eco2-count` |
-| Placed cells | requirements' estimate about 98,000; plan 80,973 | 80,973 (4 x 18,721 lane, 6,093 top) | 81,686 (4 x 18,887 lane, 6,142 top) | see R15, R16 | R10, R14 |
+| Placed cells | requirements' estimate about 98,000; plan 80,973 | 80,973 (4 x 18,721 lane, 6,093 top) | 81,686 (4 x 18,887 lane, 6,142 top) | 80,744 (4 x 18,412 lane, 7,096 top) | R10, R14, R19 |
 | SRAMs | 10 | 10 | 10 | 10 | |
 
 The plan's size is the measured one: K = 8 is the largest allowed, every unit is at full function, and the plan's
@@ -54,9 +57,6 @@ added or cut.
 
 What is open:
 
-- Release 1.1 is not yet signed off as one run. Its first clean-checkout attempt (R18, `6758ff1`) gave SIGNOFF PASS
-  in all eight whole runs with the release bars, but two of its 50 steps (the ECO 1 and ECO 2 four-state runs)
-  failed on a path that the Makefile left empty; `6ac1c87` fixes that, and its run is R19.
 - The derivative's lanes start at 58% utilization, not the requirements' 46%, because its locked outline goal
   allows no less; the release lanes keep 46%.
 - Thin margins in the derivative: power 0.03 mW under the lane's goal and 0.16 mW under the top's, and flat hold at
@@ -75,7 +75,7 @@ What is open:
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | structure, pipeline, floorplan, clocking, budgets and derived sizes |
+| [doc/plan.rst](doc/plan.rst) | structure, pipeline, floorplan, clocking, budgets, derived sizes, the engineering changes and the compact derivative |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, cycle behaviour, resets: the specification the testbench follows |
 | [doc/integration.rst](doc/integration.rst) | outline, views, pins, clocks and the supply model for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
