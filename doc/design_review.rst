@@ -174,9 +174,9 @@ Compact derivative
 ------------------
 
 The specification's review of the derivative's goals gave CD-1 to CD-5. The derivative's plan then had a fresh
-review of its own, by a reviewer who read only the requirements, the plan's section on the derivative and the
-limits files (CR-1 to CR-11). Cases that needed the release's layout or run records, which that reviewer did not
-have, were answered from them here.
+review of its own, which read only the requirements, the plan's section on the derivative and the limits files
+(CR-1 to CR-11). Cases that needed the release's layout or run records, which that review did not have, were
+answered from them here.
 
 .. list-table::
    :header-rows: 1
