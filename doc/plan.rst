@@ -423,3 +423,145 @@ Hand-off
   The derivative's views go to a folder of their own: routed databases, GDS, netlists, the lane's abstract with a
   Liberty view per corner, SPEF and SDC by mode. The Integration notes give its outline and pins beside the
   release's.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The next stepping runs its links at 153.6 GBd, so the core clock is the symbol rate over 128: 1.2 GHz, 833.3 ps,
+6.7% faster than the release. The speed grade is the revision with both changes (the ECO 2 source copy that
+``make`` builds from ``eco/``), implemented again from synthesis at that clock in the release's outline, so that chip
+integration can place it where release 1.0 sits. It adds no function. Its levels are ``sdm_lane_fast`` and
+``sdm_top_fast``. Their limits files stand alone and take every bar of the release, with these changes: ``clk`` at
+most 0.8334 ns, the west edge at 65% of the period, the SRAM power that the limits add scaled with the clock (6.4 and
+4.27 mW a macro), and goals on the outline (lane die at most 92.08 x 96.40 um and 8,880 um2, whole die at most
+102.07 x 515.44 um and 52,610 um2) and on power (lane 22.6 mW, top 109.1 mW). The testbench, its cases and the
+changes' bench patches are the release's, so the grade is judged by the tests that judged the release. Releases 1.0
+and 1.1 keep building and signing off as they are.
+
+Period and budgets
+  The constraints take the period as one value, ``clk_period``: 888.889 ps for the release levels and 833.333 ps for
+  the speed grade. A grade's constraint files set it and ``sym_valid_tree`` ahead of the shared files, and ``make``
+  joins them in ``build/fast/constraints``. Every budget follows from the period:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Budget
+       - Rule
+       - Release
+       - Speed grade
+     * - Top west inputs and outputs
+       - 65% of the period, rounded up to a picosecond
+       - 578 ps
+       - 542 ps (541.7 in the limits)
+     * - Lane west ports but ``sym_valid``
+       - top west + 40 ps (port buffer and register skew)
+       - 618 ps, 246 ps inside
+       - 582 ps, 226 ps inside
+     * - Lane ``sym_valid``, late
+       - top west + ``sym_valid_tree``
+       - 578 + 110 = 688 ps
+       - 542 + 120 = 662 ps, 146 ps inside
+     * - Lane ``sym_valid``, early
+       - measured tree minimum at FF
+       - 30 ps
+       - 30 ps, measured again (SG-4)
+     * - East (FEC)
+       - 400 ps at the top, + 40 ps at the lane
+       - 400 / 440 ps
+       - 400 / 440 ps, 368 ps inside the lane
+     * - North (table bus, scale, reset, error, scan)
+       - half the period each side
+       - 444 ps
+       - 417 ps, against about 330 ps that the top needs to reach lane 3
+     * - AHB
+       - ``hclk`` 400 MHz, 45% each side
+       - 1.125 ns
+       - 1.125 ns
+     * - Crossings ``clk`` and ``hclk``
+       - one ``clk`` period, no hold check
+       - 888.9 ps
+       - 833.3 ps
+
+  The release's values come out exactly as the figures it was signed off with, so its layouts do not move.
+
+Stage budget (SG-2)
+  A stage loses 25 ps of uncertainty, 5% OCV on the launch clock path, the register's 103 ps of clock to output and
+  the data, 35 ps of setup, and about 15 ps of OCV on the uncommon part of the clock path, which does not shrink
+  with the period. Logic L then meets 1.05 (L + 103) + 35 + 25 + 15 = P: 672 ps at 888.9 ps and 619 ps at 833.3 ps,
+  8% less. The release lane's worst path of +26.6 ps (ECO 2, R19) would stand at about -27 ps. 619 ps is the bar for
+  any rebalance and for a stage's wire share. The SRAM read (240 ps with its derate) and the stage 5 compression are
+  the stages nearest to it in the release.
+
+Levers, in order of cost
+  After the first placement, the worst paths are read by stage against 619 ps and sorted by cause: cell delay,
+  wire, fanout, threshold voltage, register placement. Then, in this order:
+
+  1. SLVT where a path needs it. The release lane uses 4.6% SLVT; 35% is allowed, within the power goal.
+  2. Sizing and buffering, by the flow's repair at placement, after the tree and after routing.
+  3. Register placement by stage (the placement target density and the crossbar).
+  4. Clock arrival of stage registers inside the lane (useful skew), with the port registers left inside the
+     sign-off window of 5% of the period (41.7 ps) around the mean.
+  5. Last, a rebalance between stages. It never adds a stage: the decision path keeps 9 and the LLR path 12. Any
+     change of RTL is a patch on top of the ECO 2 copy, leaving the frozen RTL and the released revisions untouched,
+     and is judged by the locked bench and proved by sequential equivalence where a combinational proof no longer
+     holds.
+
+  Synthesis runs at the new period, so that it maps the paths for it from the start; the release's synthesis
+  settings otherwise stay.
+
+Outline (SG-1)
+  An area goal alone bounds no shape: a lane one site wider passes its own area goal and breaks the top's width, and
+  the requirements' 46% starting utilization, applied to the changes' cells, grows the lane past both. The lane's
+  floorplan therefore takes the release's core as a setting of the level (``lane_core_size``, 89.910 x 92.070 um,
+  1,665 sites by 341 rows, in ``flow/levels/sdm_lane_fast.tcl``) instead of deriving it from the utilization, and it
+  reports the starting utilization that results. The release's own scan netlist with both changes needs about
+  2,641 um2 of cells against 5,722 um2 of core less the SRAMs and halos, 46.2%; synthesis at the faster clock adds
+  cells, so the start is expected at 46 to 50%. Any excess over 46% is written down as the cost of keeping the
+  outline. The floorplan check takes the fixed outline and the reported utilization for this level. The top derives
+  its die from the lane's abstract, so the same lane gives the release's die of 102.06 x 515.43 um.
+
+Pins
+  The pins keep the release's edges, order and positions: the level's pin shares are the release's, and the
+  outline is the release's, so every pin lands where it did. If one moves, the Integration notes say so.
+
+Symbol valid (SG-4)
+  In R10 the top delivered ``sym_valid`` up to 119 ps after the budget point: 108.9 ps of repeater tree to lane 2,
+  and lane registers up to 10.4 ps early. The speed grade's lane therefore takes it at 542 + 120 = 662 ps, which
+  leaves 146 ps inside the lane for the port buffer and the reset gate in front of the stage 1 register, unless a
+  faster top tree is measured at the top's placement. The 30 ps minimum input delay is measured again from the new
+  tree at FF in flat timing.
+
+Hold
+  More SLVT lowers hold delays, so hold is checked again at FF in both modes after every change of threshold
+  voltage. The compact derivative's flat hold of +3.1 ps at FF was a symbol input into lane 1, whose clock pin the
+  top's balance buffer delivers about 15 ps after the other lanes. The speed grade's top tree is checked for that at
+  the tree stage: the clock arrivals at the four lane pins are reported, and the spread between lanes is held to the
+  release's; the symbol paths into the latest lane are read in flat timing at FF. The release's 6 to 9 ps at FF
+  are the floor, not a target.
+
+Power (SG-3)
+  The requirements' 6 and 4 mW a macro stand for a read every cycle at 1.125 GHz, so at 1.2 GHz they are 6.4 and
+  4.27 mW. The release lane with both changes took 20.56 mW: 10 mW that sign-off adds for the SRAMs, 6.3 mW of SRAM
+  Liberty power and 4.2 mW of cells. At 1.2 GHz that is 10.67 + 6.72 + 4.48 = 21.87 mW, and the cells get 15% more
+  for SLVT leakage and upsizing: 22.54 mW, within the 22.6 mW goal. The top's goal of 109.1 mW is four lanes at their
+  bound, the shadow SRAMs at 1.2 GHz (17.39 mW) and the top's 1.0 mW of cells scaled the same way. So the cells of a
+  lane may take at most about 5.2 mW, which bounds the SLVT that lever 1 may add.
+
+Congestion and routing
+  The lane keeps the release's grid, layers, crossbar and placement density. Upsizing and SLVT change the cells but
+  not the wires, so congestion is judged at placement and global route against the release's map, with the same
+  bars: no overflow after global route, no tile over what detailed routing can fill, nothing left by the detailed
+  router.
+
+Sign-off and checks
+  The sign-off configurations ``signoff/sdm_lane_fast.toml`` and ``signoff/sdm_top_fast.toml`` take the grade's
+  constraints and port budgets. The project's own scripts run on the grade: flat timing of the whole die in both
+  modes at SS and FF, port-register skew (41.7 ps), scan shift through every chain, the four-state run on the RTL
+  and on the routed netlists, SLVT share, the floorplan checks, and the equivalence of the routed netlists with the
+  ECO 2 RTL. CI adds the grade's lane through placement and the early sign-off of both levels.
+
+Hand-off
+  The grade's views go to ``build/handoff/fast``: routed databases, GDS, netlists, the lane's abstract with a Liberty
+  view per corner, SPEF and SDC by mode. The Integration notes give its clock, budgets, power and pins beside the
+  release's.
