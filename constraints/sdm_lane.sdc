@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCK
-set clk_period 888.889
+# A speed grade sets clk_period and sym_valid_tree ahead of this file. Every budget below follows from them.
+if {![info exists clk_period]} {
+    set clk_period 888.889
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -22,16 +25,21 @@ if {![info exists ::env(BLOCK_VIEWS)]} {
 set_load 5 [all_outputs]
 
 # WEST EDGE, CARRIER RECOVERY
-# The top's 578 ps plus 40 ps for its port buffer and the skew between the top's and the lane's registers.
+# The top's budget (65% of the period, rounded up) plus 40 ps for its port buffer and the skew between the top's
+# and the lane's registers.
 set core [at_mean_arrival clk]
-set west_delay 618
+set west_top [expr {ceil(0.65 * $clk_period)}]
+set west_delay [expr {$west_top + 40}]
 set west_inputs [get_ports {sym_i[*] sym_q[*]}]
 set_input_delay {*}$core -max $west_delay $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
 
-# sym_valid reaches all four lanes from one pin through the top's repeater tree, which takes up to 110 ps at SS
-# and at least 30 ps at every corner. The lane is budgeted with both, so that hold repair leaves its path unpadded.
-set_input_delay {*}$core -max 688 [get_ports sym_valid]
+# sym_valid reaches all four lanes from one pin through the top's repeater tree, which takes up to sym_valid_tree
+# past the top's budget at SS and at least 30 ps at every corner. The lane is budgeted with both, so that hold repair leaves its path unpadded.
+if {![info exists sym_valid_tree]} {
+    set sym_valid_tree 110
+}
+set_input_delay {*}$core -max [expr {$west_top + $sym_valid_tree}] [get_ports sym_valid]
 set_input_delay {*}$core -min 30 [get_ports sym_valid]
 set west_outputs [get_ports {dec_valid dec_i[*] dec_q[*]}]
 set_output_delay {*}$core -max $west_delay $west_outputs

@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set clk_period 888.889
+# A speed grade sets clk_period ahead of this file.
+if {![info exists clk_period]} {
+    set clk_period 888.889
+}
 set hclk_period 2500
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
@@ -24,12 +27,14 @@ if {![info exists ::env(BLOCK_VIEWS)]} {
 set_load 5 [all_outputs]
 
 # WEST EDGE, CARRIER RECOVERY
+# 65% of the period, rounded up to a picosecond
 set core [at_mean_arrival clk]
+set west_delay [expr {ceil(0.65 * $clk_period)}]
 set west_inputs [get_ports {sym_valid sym_data[*]}]
-set_input_delay {*}$core -max 578 $west_inputs
+set_input_delay {*}$core -max $west_delay $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
 set west_outputs [get_ports {dec_valid[*] dec_data[*]}]
-set_output_delay {*}$core -max 578 $west_outputs
+set_output_delay {*}$core -max $west_delay $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # EAST EDGE, FEC
