@@ -103,32 +103,34 @@ LANE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LANE_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call lane_layout,LEVEL,FOLDER,SETTINGS)
+# A level that keeps another layout's pins names its DEF as PIN_REFERENCE.
+# $(call lane_layout,LEVEL,FOLDER,SETTINGS,SDC,PIN_REFERENCE)
 define lane_layout
-$(1)_RUN = RESULTS_DIR=$(2) SDC_FILE=$(LANE_SDC) LEVEL_SETTINGS=$(3) $$(PNR_RUN)
+$(1)_RUN = RESULTS_DIR=$(2) SDC_FILE=$(4) LEVEL_SETTINGS=$(3) $$(PNR_RUN)
 
-$(call stamp_rule,$(1).1_floorplan,flow/lane/floorplan.tcl $(LANE_FLOW) $(3) $(2)/synth.v $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).1_floorplan,flow/lane/floorplan.tcl $(LANE_FLOW) $(3) $(2)/synth.v $(4) $(if $(5),flow/pins.tcl $(5)),$(PLATFORM_DIR))
 $(2)/1_floorplan.odb: $(BUILD)/stamps/$(1).1_floorplan
-	$$($(1)_RUN) -log $(2)/1_floorplan.log flow/lane/floorplan.tcl
+	$(if $(5),PIN_REFERENCE=$(5)) $$($(1)_RUN) -log $(2)/1_floorplan.log flow/lane/floorplan.tcl
+$(2)/1_floorplan.def: $(2)/1_floorplan.odb ;
 
-$(call stamp_rule,$(1).2_place,flow/lane/place.tcl $(LANE_FLOW) $(3) $(2)/1_floorplan.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).2_place,flow/lane/place.tcl $(LANE_FLOW) $(3) $(2)/1_floorplan.odb $(4),$(PLATFORM_DIR))
 $(2)/2_place.odb: $(BUILD)/stamps/$(1).2_place
 	$$($(1)_RUN) -log $(2)/2_place.log flow/lane/place.tcl
 
-$(call stamp_rule,$(1).abstract,flow/lane/abstract.tcl flow/common.tcl $(2)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).abstract,flow/lane/abstract.tcl flow/common.tcl $(2)/2_place.odb $(4),$(PLATFORM_DIR))
 $(2)/sdm_lane_ss.lib $(2)/sdm_lane.lef &: $(BUILD)/stamps/$(1).abstract
 	CORNER=SS $$($(1)_RUN) -log $(2)/abstract_ss.log flow/lane/abstract.tcl
 
-$(call stamp_rule,$(1).3_cts,flow/lane/cts.tcl $(LANE_BACK_FLOW) $(2)/2_place.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).3_cts,flow/lane/cts.tcl $(LANE_BACK_FLOW) $(2)/2_place.odb $(4),$(PLATFORM_DIR))
 $(2)/3_cts.odb: $(BUILD)/stamps/$(1).3_cts
 	$$($(1)_RUN) -log $(2)/3_cts.log flow/lane/cts.tcl
 
-$(call stamp_rule,$(1).4_route,flow/lane/route.tcl $(LANE_BACK_FLOW) $(3) $(2)/3_cts.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).4_route,flow/lane/route.tcl $(LANE_BACK_FLOW) $(3) $(2)/3_cts.odb $(4),$(PLATFORM_DIR))
 $(2)/4_route.odb: private THREADS = 8
 $(2)/4_route.odb: $(BUILD)/stamps/$(1).4_route
 	$$($(1)_RUN) -log $(2)/4_route.log flow/lane/route.tcl
 
-$(call stamp_rule,$(1).5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) $(2)/4_route.odb $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).5_final,flow/lane/final.tcl $(LANE_BACK_FLOW) $(2)/4_route.odb $(4),$(PLATFORM_DIR))
 $(2)/5_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(BUILD)/stamps/$(1).5_final
 	$$($(1)_RUN) -log $(2)/5_final.log flow/lane/final.tcl
 
@@ -141,7 +143,7 @@ $(2)/final.gds: $(BUILD)/stamps/$(1).gds
 	    --empty '^fakeram_' --top sdm_lane -o $$@ > $(2)/gds.log 2>&1 || { tail -n 5 $(2)/gds.log; exit 1; }
 
 # One session a corner: with several loaded, the fast view would take the slow clock-to-output.
-$(call stamp_rule,$(1).views,flow/lane/views.tcl flow/common.tcl $(2)/5_final.odb $(2)/final.spef $(LANE_SDC),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).views,flow/lane/views.tcl flow/common.tcl $(2)/5_final.odb $(2)/final.spef $(4),$(PLATFORM_DIR))
 $(2)/views/sdm_lane_ss.lib $(2)/views/sdm_lane.lef &: $(BUILD)/stamps/$(1).views
 	CORNER=SS $$($(1)_RUN) -log $(2)/views_ss.log flow/lane/views.tcl
 $(2)/views/sdm_lane_tt.lib: $(BUILD)/stamps/$(1).views
@@ -186,7 +188,7 @@ $(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v
     signoff)
 endef
 
-$(eval $(call lane_layout,sdm_lane,$(LANE),flow/levels/sdm_lane.tcl))
+$(eval $(call lane_layout,sdm_lane,$(LANE),flow/levels/sdm_lane.tcl,$(LANE_SDC)))
 
 # TOP LAYOUT
 # Floorplan with the lanes, the shadow SRAMs, the grid and the scan swap, then placement with the top's own
@@ -198,34 +200,39 @@ TOP = $(BUILD)/sdm_top
 COMPACT := $(BUILD)/compact
 COMPACT_LANE = $(COMPACT)/sdm_lane
 COMPACT_TOP = $(COMPACT)/sdm_top
+FAST := $(BUILD)/fast
+FAST_LANE = $(FAST)/sdm_lane
+FAST_TOP = $(FAST)/sdm_top
+FAST_SDC := $(FAST)/constraints
 TOP_FLOW = flow/common.tcl flow/scan.tcl flow/top/views.tcl
 TOP_BACK_FLOW = flow/common.tcl flow/top/views.tcl flow/top/corners.tcl
 TOP_SDC = constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc
+top_sdc = $(1)/sdm_top.sdc $(1)/sdm_top.case_func.sdc
 lane_routed_views = $(addprefix $(1)/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
 
-# $(call top_layout,LEVEL,FOLDER,LANE_FOLDER)
+# $(call top_layout,LEVEL,FOLDER,LANE_FOLDER,CONSTRAINTS,PIN_REFERENCE)
 define top_layout
-$(1)_EARLY_RUN = RESULTS_DIR=$(2) LANE_LEF=$(3)/sdm_lane.lef LANE_LIB=$(3)/sdm_lane_ss.lib $$(PNR_RUN)
-$(1)_RUN = RESULTS_DIR=$(2) LANE_LEF=$(3)/views/sdm_lane.lef LANE_LIB=$(3)/views/sdm_lane_ss.lib $$(PNR_RUN)
+$(1)_EARLY_RUN = RESULTS_DIR=$(2) SDC_FILE=$(4)/sdm_top.sdc LANE_LEF=$(3)/sdm_lane.lef LANE_LIB=$(3)/sdm_lane_ss.lib $$(PNR_RUN)
+$(1)_RUN = RESULTS_DIR=$(2) SDC_FILE=$(4)/sdm_top.sdc LANE_LEF=$(3)/views/sdm_lane.lef LANE_LIB=$(3)/views/sdm_lane_ss.lib $$(PNR_RUN)
 
-$(call stamp_rule,$(1).floorplan,flow/top/floorplan.tcl $(2)/synth.v constraints/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib,$(PLATFORM_DIR))
+$(call stamp_rule,$(1).floorplan,flow/top/floorplan.tcl $(2)/synth.v $(4)/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib $(if $(5),flow/pins.tcl $(5)),$(PLATFORM_DIR))
 $(2)/floorplan.odb: $(BUILD)/stamps/$(1).floorplan
-	$$($(1)_EARLY_RUN) -log $(2)/floorplan.log flow/top/floorplan.tcl
+	$(if $(5),PIN_REFERENCE=$(5)) $$($(1)_EARLY_RUN) -log $(2)/floorplan.log flow/top/floorplan.tcl
 
-$(call stamp_rule,$(1).place,flow/top/place.tcl $(2)/floorplan.odb $(TOP_SDC) $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib,$(PLATFORM_DIR))
+$(call stamp_rule,$(1).place,flow/top/place.tcl $(2)/floorplan.odb $(call top_sdc,$(4)) $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib,$(PLATFORM_DIR))
 $(2)/place.odb: $(BUILD)/stamps/$(1).place
 	$$($(1)_EARLY_RUN) -log $(2)/place.log flow/top/place.tcl
 
-$(call stamp_rule,$(1).3_cts,flow/top/cts.tcl $(TOP_BACK_FLOW) $(2)/place.odb $(TOP_SDC) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).3_cts,flow/top/cts.tcl $(TOP_BACK_FLOW) $(2)/place.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
 $(2)/3_cts.odb: $(BUILD)/stamps/$(1).3_cts
 	$$($(1)_RUN) -log $(2)/3_cts.log flow/top/cts.tcl
 
-$(call stamp_rule,$(1).4_route,flow/top/route.tcl $(TOP_BACK_FLOW) $(2)/3_cts.odb $(TOP_SDC) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).4_route,flow/top/route.tcl $(TOP_BACK_FLOW) $(2)/3_cts.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
 $(2)/4_route.odb: private THREADS = 8
 $(2)/4_route.odb: $(BUILD)/stamps/$(1).4_route
 	$$($(1)_RUN) -log $(2)/4_route.log flow/top/route.tcl
 
-$(call stamp_rule,$(1).final,flow/top/final.tcl $(TOP_BACK_FLOW) $(2)/4_route.odb $(TOP_SDC) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).final,flow/top/final.tcl $(TOP_BACK_FLOW) $(2)/4_route.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
 $(2)/final.def $(2)/final.v $(2)/final.spef &: $(BUILD)/stamps/$(1).final
 	$$($(1)_RUN) -log $(2)/final.log flow/top/final.tcl
 
@@ -265,7 +272,7 @@ $(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v $(call lane_routed_view
 .PHONY: $(addprefix $(1)-,floorplan place cts route final gds picture routed-picture early signoff)
 endef
 
-$(eval $(call top_layout,sdm_top,$(TOP),$(LANE)))
+$(eval $(call top_layout,sdm_top,$(TOP),$(LANE),constraints))
 
 # TEST CASES
 cases:
@@ -280,7 +287,8 @@ CI_LIMIT ?= 1800
 CI_PARALLEL = top-function lane-function
 CI_TESTS = four-state lane-place lane-checks lane-equiv lane-scan-shift lane-early top-early lane-floorplan \
     floorplan-faults layout-faults eco-function eco-cone compact-lane-place compact-lane-floorplan \
-    compact-floorplan-faults compact-lane-early compact-top-early
+    compact-floorplan-faults compact-lane-early compact-top-early fast-lane-place fast-lane-floorplan fast-pins \
+    fast-lane-early fast-top-early
 LANE_SETTINGS = $(wildcard flow/lane/*.tcl)
 
 # The two function runs are the longest and read only the sources, so they run side by side from the start.
@@ -374,6 +382,26 @@ ci-compact-lane-early: $(COMPACT_LANE)/2_place.odb
 ci-compact-top-early: $(COMPACT_TOP)/synth.v
 	signoff run signoff/sdm_top_compact.toml --early $(COMPACT_TOP)/synth.v -j $(THREADS) --out $(CI)/compact_top_early
 
+# The speed grade: its lane through placement, its floorplan check, its pins against the release lane's with a
+# damaged copy that must fail, and the early sign-off of both its levels, the top on its netlist.
+ci-fast-lane-place: $(FAST_LANE)/2_place.odb
+
+ci-fast-lane-floorplan: floorplan-lane-fast
+
+ci-fast-pins: $(LANE)/2_place.odb $(FAST_LANE)/2_place.odb
+	$(PYTHON) scripts/compare_pins.py $(LANE)/placed.def $(FAST_LANE)/placed.def
+	@mkdir -p $(CI)/fast_pins
+	awk '/^PINS/ { pins = 1 } pins && !moved && sub(/PLACED \( [0-9]+ /, "PLACED ( 54 ") { moved = 1 } { print }' \
+	    $(FAST_LANE)/placed.def > $(CI)/fast_pins/moved.def
+	$(PYTHON) scripts/compare_pins.py $(LANE)/placed.def $(CI)/fast_pins/moved.def; \
+	    test $$? -eq 1 || { echo "ci-fast-pins: a moved pin was not found"; exit 1; }
+
+ci-fast-lane-early: $(FAST_LANE)/2_place.odb
+	signoff run signoff/sdm_lane_fast.toml --early $(FAST_LANE)/placed.def -j $(THREADS) --out $(CI)/fast_lane_early
+
+ci-fast-top-early: $(FAST_TOP)/synth.v fast-constraints
+	signoff run signoff/sdm_top_fast.toml --early $(FAST_TOP)/synth.v -j $(THREADS) --out $(CI)/fast_top_early
+
 # The top's own check, for a placed top outside CI.
 floorplan-top: $(TOP)/place.odb
 	$(PYTHON) scripts/check_floorplan.py top $(TOP)/placed.def --lef $(LANE)/sdm_lane.lef \
@@ -453,14 +481,16 @@ SIGNOFF_LIMIT ?= 10800
 SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_FLAGS=--release holds every whole run to the release bars, with nothing open.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build compact-build \
-    lane-signoff+eco1-lane-signoff+eco2-lane-signoff+compact-lane-signoff \
-    top-signoff+eco1-top-signoff+eco2-top-signoff+compact-top-signoff \
+SIGNOFF_STEPS = lane-build top-build eco1-build eco2-build compact-build fast-build \
+    lane-signoff+eco1-lane-signoff+eco2-lane-signoff+compact-lane-signoff+fast-lane-signoff \
+    top-signoff+eco1-top-signoff+eco2-top-signoff+compact-top-signoff+fast-top-signoff \
     flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share vt-share-final floorplan-lane floorplan-top \
     $(addprefix eco1-,flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share-final count equiv same) \
     $(addprefix eco2-,flat-timing port-skew scan-shift-lane scan-shift-top four-state vt-share-final count equiv) \
     $(addprefix compact-,flat-timing port-skew scan-shift-lane scan-shift-top four-state four-state-gates \
         vt-share-final floorplan-lane floorplan-top equiv) \
+    $(addprefix fast-,flat-timing port-skew scan-shift-lane scan-shift-top four-state four-state-gates \
+        vt-share-final floorplan-lane floorplan-top equiv pins) \
     handoff
 
 signoff:
@@ -523,7 +553,7 @@ signoff-scan-shift-top: $(TOP)/final.v $(LANE)/final.v
 
 # The revisions with the engineering changes run the same steps on their own outputs, in their own folders, and
 # add the count of added and moved cells and the equivalence proof of each changed level.
-# $(call signoff_revision,REVISION,SOURCES)
+# $(call signoff_revision,REVISION,SOURCES,FLAT_SETTINGS)
 define signoff_revision
 signoff-$(1)-build: $(BUILD)/$(1)/sdm_top/final.gds sdm_lane_$(1)-views
 
@@ -535,7 +565,7 @@ signoff-$(1)-top-signoff: sdm_top_$(1)-signoff
 
 signoff-$(1)-flat-timing:
 	$$(MAKE) --no-print-directory flat-timing FLAT=$(BUILD)/$(1)/flat LANE_SIGNOFF=$(BUILD)/$(1)/sdm_lane/signoff \
-	    TOP_SIGNOFF=$(BUILD)/$(1)/sdm_top/signoff
+	    TOP_SIGNOFF=$(BUILD)/$(1)/sdm_top/signoff $(3)
 
 signoff-$(1)-port-skew:
 	$$(MAKE) --no-print-directory port-skew FLAT=$(BUILD)/$(1)/flat
@@ -864,8 +894,8 @@ $(COMPACT_TOP)/synth.v: private override BUILD := $(COMPACT)
 $(COMPACT_TOP)/synth.v: $(BUILD)/stamps/sdm_top_compact.synth $(ECO2)/src/design.json
 	$(call synthesize,sdm_top,$(addprefix $(ECO2)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
 
-$(eval $(call lane_layout,sdm_lane_compact,$(COMPACT_LANE),flow/levels/sdm_lane_compact.tcl))
-$(eval $(call top_layout,sdm_top_compact,$(COMPACT_TOP),$(COMPACT_LANE)))
+$(eval $(call lane_layout,sdm_lane_compact,$(COMPACT_LANE),flow/levels/sdm_lane_compact.tcl,$(LANE_SDC)))
+$(eval $(call top_layout,sdm_top_compact,$(COMPACT_TOP),$(COMPACT_LANE),constraints))
 
 # The floorplan checks of the derivative, with its own utilization.
 floorplan-lane-compact: $(COMPACT_LANE)/2_place.odb
@@ -908,6 +938,86 @@ signoff-compact-four-state-gates: $(COMPACT_TOP)/final.v $(COMPACT_LANE)/final.v
 .PHONY: signoff-compact-equiv signoff-compact-floorplan-lane signoff-compact-floorplan-top \
     signoff-compact-four-state-gates
 
+# SPEED GRADE
+# The revision with both changes at 1.2 GHz in the release's outline (the plan's section on the speed grade). Its
+# RTL is the ECO 2 source copy. Its constraints are the shared files with the grade's period ahead of them, joined
+# in $(FAST)/constraints, and its layout runs the release's scripts with the settings of
+# flow/levels/sdm_lane_fast.tcl, in $(FAST).
+FAST_GRADE = constraints/sdm_fast.grade.sdc
+
+$(FAST_SDC)/%.sdc: constraints/%.sdc $(FAST_GRADE)
+	@mkdir -p $(@D)
+	cat $(FAST_GRADE) $< > $@
+
+fast-constraints: $(addprefix $(FAST_SDC)/,$(notdir $(filter-out $(FAST_GRADE),$(wildcard constraints/*.sdc))))
+
+$(eval $(call stamp_rule,sdm_lane_fast.synth,$(LANE_RTL) $(ECO2_PATCHES) scripts/eco_sources.py $(FAST_SDC)/sdm_lane.sdc tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(FAST_LANE)/synth.v: private override BUILD := $(FAST)
+$(FAST_LANE)/synth.v: $(BUILD)/stamps/sdm_lane_fast.synth $(ECO2)/src/design.json
+	$(call synthesize,sdm_lane,$(addprefix $(ECO2)/src/,$(LANE_RTL)),$(FAST_SDC)/sdm_lane.sdc,rst_n,,)
+
+$(eval $(call stamp_rule,sdm_top_fast.synth,$(TOP_RTL) $(ECO2_PATCHES) scripts/eco_sources.py $(FAST_SDC)/sdm_top.sdc tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(FAST_TOP)/synth.v: private override BUILD := $(FAST)
+$(FAST_TOP)/synth.v: $(BUILD)/stamps/sdm_top_fast.synth $(ECO2)/src/design.json
+	$(call synthesize,sdm_top,$(addprefix $(ECO2)/src/,$(TOP_RTL)),$(FAST_SDC)/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
+
+# The grade keeps the release's pins: the lane's from the release lane's floorplan, which every revision keeps,
+# and the top's from the release's routed top.
+$(eval $(call lane_layout,sdm_lane_fast,$(FAST_LANE),flow/levels/sdm_lane_fast.tcl,$(FAST_SDC)/sdm_lane.sdc,$(LANE)/1_floorplan.def))
+$(eval $(call top_layout,sdm_top_fast,$(FAST_TOP),$(FAST_LANE),$(FAST_SDC),$(TOP)/final.def))
+
+# Setup at SS on the grade's netlists, with ideal clocks and no wires.
+timing-synth-fast: $(FAST_LANE)/synth.v $(FAST_TOP)/synth.v
+	@TIMING_LIBS='$(TIMING_LIBS)' TIMING_NETLIST=$(FAST_LANE)/synth.v TIMING_TOP=sdm_lane \
+	    TIMING_SDC=$(FAST_SDC)/sdm_lane.sdc sta -no_init -no_splash -exit scripts/synth_timing.tcl \
+	    > $(FAST_LANE)/synth_timing.txt 2>&1
+	@TIMING_LIBS='$(TIMING_LIBS)' TIMING_NETLIST=$(FAST_TOP)/synth.v TIMING_TOP=sdm_top \
+	    TIMING_SDC=$(FAST_SDC)/sdm_top.sdc sta -no_init -no_splash -exit scripts/synth_timing.tcl \
+	    > $(FAST_TOP)/synth_timing.txt 2>&1
+	@grep -h '^worst' $(FAST_LANE)/synth_timing.txt $(FAST_TOP)/synth_timing.txt
+
+# The routed grade keeps the release's pins at both levels.
+pins-fast: $(ECO2)/sdm_lane/final.def $(FAST_LANE)/final.def $(ECO2)/sdm_top/final.def $(FAST_TOP)/final.def
+	$(PYTHON) scripts/compare_pins.py $(ECO2)/sdm_lane/final.def $(FAST_LANE)/final.def
+	$(PYTHON) scripts/compare_pins.py $(ECO2)/sdm_top/final.def $(FAST_TOP)/final.def
+
+# The floorplan checks of the grade, with its fixed outline.
+floorplan-lane-fast: $(FAST_LANE)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py lane_fast $(FAST_LANE)/placed.def --start $(FAST_LANE)/1_floorplan.def \
+	    --settings $(LANE_SETTINGS)
+
+floorplan-top-fast: $(FAST_TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py top $(FAST_TOP)/placed.def --lef $(FAST_LANE)/sdm_lane.lef \
+	    --settings $(wildcard flow/top/*.tcl)
+
+# Equivalence of the routed netlists with the RTL, the top's with the lanes as black boxes.
+sdm_lane_fast-equiv: private override BUILD := $(FAST)
+sdm_lane_fast-equiv: $(FAST_LANE)/final.v $(FAST_LANE)/synth.v
+	$(call prove,sdm_lane,$(FAST_LANE)/final.v,$(addprefix $(ECO2)/src/,$(LANE_RTL)),$(FAST_LANE)/synth_stages)
+
+sdm_top_fast-equiv: private override BUILD := $(FAST)
+sdm_top_fast-equiv: $(FAST_TOP)/final.v $(FAST_TOP)/synth.v
+	$(call prove_boxed,sdm_top,$(FAST_TOP)/final.v,$(addprefix $(ECO2)/src/,$(TOP_RTL)),$(FAST_TOP)/synth_stages,\
+	    sdm_lane,clk hclk)
+
+.PHONY: fast-constraints pins-fast timing-synth-fast floorplan-lane-fast floorplan-top-fast sdm_lane_fast-equiv \
+    sdm_top_fast-equiv
+
+# The grade's steps of make signoff, with flat timing on its own constraints.
+$(eval $(call signoff_revision,fast,$(ECO2)/src,FLAT_SDC_func='$(addprefix $(FAST_SDC)/,sdm_top.case_func.sdc sdm_top.sdc)' FLAT_SDC_shift='$(addprefix $(FAST_SDC)/,sdm_top.case_shift.sdc sdm_top.shift.sdc)'))
+
+signoff-fast-build: fast-constraints
+signoff-fast-equiv: sdm_lane_fast-equiv sdm_top_fast-equiv
+signoff-fast-pins: pins-fast
+signoff-fast-floorplan-lane: floorplan-lane-fast
+signoff-fast-floorplan-top: floorplan-top-fast
+
+signoff-fast-four-state-gates: $(FAST_TOP)/final.v $(FAST_LANE)/final.v
+	$(MAKE) --no-print-directory four-state-top-gates DFT=$(FAST)/dft TOP_NETLIST=$(FAST_TOP)/final.v \
+	    LANE_NETLIST=$(FAST_LANE)/final.v
+
+.PHONY: signoff-fast-equiv signoff-fast-pins signoff-fast-floorplan-lane signoff-fast-floorplan-top signoff-fast-four-state-gates
+
 # HAND-OFF
 # The views that chip integration takes, for the base revision and for the revision with both changes, each in a
 # folder of its own: the routed databases and their DEF, the GDS, the netlists, the lane's abstract and a timing
@@ -916,7 +1026,8 @@ signoff-compact-four-state-gates: $(COMPACT_TOP)/final.v $(COMPACT_LANE)/final.v
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
 
-# $(call handoff_rule,REVISION,LANE_FOLDER,TOP_FOLDER)
+# The constraints by mode join the grade's settings, if any, with the shared files.
+# $(call handoff_rule,REVISION,LANE_FOLDER,TOP_FOLDER,CONSTRAINTS,GRADE)
 define handoff_rule
 handoff-$(1): $(3)/final.gds $(3)/4_route.odb $(3)/final.def $(3)/final.v $(3)/final.spef $(2)/final.v \
     $(2)/final.def $(2)/final.gds $(2)/views/sdm_lane.lef $(2)/views/sdm_lane_ss.lib $(2)/views/sdm_lane_tt.lib \
@@ -932,7 +1043,8 @@ handoff-$(1): $(3)/final.gds $(3)/4_route.odb $(3)/final.def $(3)/final.v $(3)/f
 	cp $(2)/views/sdm_lane.lef $(2)/views/sdm_lane_ss.lib $(2)/views/sdm_lane_tt.lib $(2)/views/sdm_lane_ff.lib \
 	    $(HANDOFF)/$(1)/
 	for corner in $(HANDOFF_CORNERS); do \
-	    CORNER=$$$$corner HANDOFF_DIR=$(HANDOFF)/$(1) RESULTS_DIR=$(3) LANE_LEF=$(2)/views/sdm_lane.lef \
+	    CORNER=$$$$corner HANDOFF_DIR=$(HANDOFF)/$(1) RESULTS_DIR=$(3) SDC_FILE=$(4)/sdm_top.sdc \
+	    LANE_LEF=$(2)/views/sdm_lane.lef \
 	    LANE_LIB=$(2)/views/sdm_lane_$$$$(echo $$$$corner | tr A-Z a-z).lib \
 	    $(PNR_RUN) -log $(HANDOFF)/$(1)/views_$$$$corner.log flow/top/handoff.tcl || exit 1; \
 	done
@@ -944,20 +1056,22 @@ handoff-$(1): $(3)/final.gds $(3)/4_route.odb $(3)/final.def $(3)/final.v $(3)/f
 	        cp $$$$spef $(HANDOFF)/$(1)/sdm_$$$${level}_$$$$(echo $$$$corner | tr A-Z a-z).spef; \
 	    done; \
 	done
-	cat constraints/sdm_top.case_func.sdc constraints/sdm_top.sdc > $(HANDOFF)/$(1)/sdm_top.func.sdc
-	cat constraints/sdm_top.case_shift.sdc constraints/sdm_top.shift.sdc > $(HANDOFF)/$(1)/sdm_top.shift.sdc
-	cat constraints/sdm_lane.case_func.sdc constraints/sdm_lane.sdc > $(HANDOFF)/$(1)/sdm_lane.func.sdc
-	cat constraints/sdm_lane.case_shift.sdc constraints/sdm_lane.shift.sdc > $(HANDOFF)/$(1)/sdm_lane.shift.sdc
+	cat $(5) constraints/sdm_top.case_func.sdc constraints/sdm_top.sdc > $(HANDOFF)/$(1)/sdm_top.func.sdc
+	cat $(5) constraints/sdm_top.case_shift.sdc constraints/sdm_top.shift.sdc > $(HANDOFF)/$(1)/sdm_top.shift.sdc
+	cat $(5) constraints/sdm_lane.case_func.sdc constraints/sdm_lane.sdc > $(HANDOFF)/$(1)/sdm_lane.func.sdc
+	cat $(5) constraints/sdm_lane.case_shift.sdc constraints/sdm_lane.shift.sdc > $(HANDOFF)/$(1)/sdm_lane.shift.sdc
 	@ls $(HANDOFF)/$(1)
 endef
 
-$(eval $(call handoff_rule,base,$(LANE),$(TOP)))
-$(eval $(call handoff_rule,eco2,$(ECO2)/sdm_lane,$(ECO2)/sdm_top))
-$(eval $(call handoff_rule,compact,$(COMPACT_LANE),$(COMPACT_TOP)))
+$(eval $(call handoff_rule,base,$(LANE),$(TOP),constraints,))
+$(eval $(call handoff_rule,eco2,$(ECO2)/sdm_lane,$(ECO2)/sdm_top,constraints,))
+$(eval $(call handoff_rule,compact,$(COMPACT_LANE),$(COMPACT_TOP),constraints,))
+$(eval $(call handoff_rule,fast,$(FAST_LANE),$(FAST_TOP),$(FAST_SDC),$(FAST_GRADE)))
+handoff-fast: fast-constraints
 
-handoff: handoff-base handoff-eco2 handoff-compact
+handoff: handoff-base handoff-eco2 handoff-compact handoff-fast
 
-.PHONY: handoff handoff-base handoff-eco2 handoff-compact
+.PHONY: handoff handoff-base handoff-eco2 handoff-compact handoff-fast
 
 # BUMP SOURCES
 # The sign-off configuration reads the bump source points from a committed copy, so that a clean checkout can

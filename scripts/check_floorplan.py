@@ -69,6 +69,10 @@ LEVELS = {
 # at 58% utilization.
 LEVELS["lane_compact"] = dict(LEVELS["lane"], utilization=(58.0, 0.5), core_rows=320)
 
+# The speed grade's lane keeps the release's outline, so its start is what the grade's netlist gives there, as
+# measured at its first floorplan.
+LEVELS["lane_fast"] = dict(LEVELS["lane"], utilization=(46.7, 0.5), core_rows=341, die_um=(92.07, 96.39))
+
 
 class ReadError(Exception):
     pass
@@ -476,14 +480,19 @@ def check_utilization(report, start, library, target):
 ROW_UM = 0.27
 
 
-def check_outline(report, design, rows):
+def check_outline(report, design, rows, die=None):
     core = core_box(design)
     found = (core[3] - core[1]) / ROW_UM
     die_width = design.die[2] - design.die[0]
     die_height = design.die[3] - design.die[1]
-    report.rule("outline", abs(found - rows) < 1e-3,
-                f"core of {found:.2f} rows (want {rows}), die {die_width:.3f} x {die_height:.3f} um, "
-                f"{die_width * die_height:.1f} um2")
+    passed = abs(found - rows) < 1e-3
+    wanted = f"want {rows}"
+    if die:
+        passed = passed and abs(die_width - die[0]) < 1e-3 and abs(die_height - die[1]) < 1e-3
+        wanted += f" and a die of {die[0]:.3f} x {die[1]:.3f} um"
+    report.rule("outline", passed,
+                f"core of {found:.2f} rows, die {die_width:.3f} x {die_height:.3f} um, "
+                f"{die_width * die_height:.1f} um2 ({wanted})")
 
 
 # SRAMS
@@ -901,7 +910,7 @@ def main():
                 raise ReadError("the lane needs --start, its floorplan DEF, for the starting utilization")
             check_utilization(report, read_def(args.start, library), library, target["utilization"])
             if "core_rows" in target:
-                check_outline(report, design, target["core_rows"])
+                check_outline(report, design, target["core_rows"], target.get("die_um"))
             check_keep_outs(report, design, library)
             check_lane_macros(report, design, library)
         check_pin_sides(report, design, target["sides"])

@@ -168,7 +168,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for the damaged copies")
-    parser.add_argument("--level", default="lane", choices=["lane", "lane_compact"])
+    parser.add_argument("--level", default="lane", choices=["lane", "lane_compact", "lane_fast"])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 

@@ -52,7 +52,9 @@ set blocked [expr {($coord_width + $halo) * ($coord_height + $halo) \
 set core_area [expr {$cell_area / $utilization + $blocked}]
 set site_width 0.054
 set row_height 0.27
-if {$lane_core_rows > 0} {
+if {[llength $lane_core_size] == 2} {
+    lassign $lane_core_size core_width core_height
+} elseif {$lane_core_rows > 0} {
     set core_height [expr {$row_height * $lane_core_rows}]
     set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
 } else {
@@ -139,6 +141,10 @@ set_io_pin_constraint -pin_names {spare_in*} -region [north $label_east [expr {$
 set_io_pin_constraint -pin_names {scale*} -region [north [expr {$label_east + 6}] $core_x1]
 set_io_pin_constraint -pin_names {scan_in* scan_out*} -region top:*
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PIN_REFERENCE)]} {
+    source $flow_dir/pins.tcl
+    place_pins_from_def $::env(PIN_REFERENCE)
+}
 
 # TAPS
 # Rows cut short beside the SRAMs can be left without a tap by the tap command. Each such row gets taps from its

@@ -6,6 +6,8 @@
 # their halos) and its aspect ratio, height over width.
 set lane_utilization 0.46
 set lane_aspect [expr {92.0 / 90.0}]
+# Core width and height in um, which override both; empty derives them.
+set lane_core_size {}
 # Rows of the core; 0 takes the height from the aspect ratio.
 set lane_core_rows 0
 # Largest die area that the floorplan may give, in um2; 0 for none.

@@ -5,6 +5,7 @@
 # The width follows from the utilization, and the die must stay within the specification's 7,700 um2.
 set lane_utilization 0.58
 set lane_aspect [expr {92.0 / 90.0}]
+set lane_core_size {}
 set lane_core_rows 320
 set lane_die_area_max 7700
 

@@ -219,6 +219,10 @@ set_io_pin_constraint -pin_names [ports hclk hresetn hsel haddr* htrans* hwrite 
     -region [side top [expr {$west_edge + 2}] [expr {$east_edge - 2}]]
 set_io_pin_constraint -pin_names [ports scan_en test_mode scan_in* scan_out*] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PIN_REFERENCE)]} {
+    source $flow_dir/pins.tcl
+    place_pins_from_def $::env(PIN_REFERENCE)
+}
 
 # SAVE
 write_db $build_dir/floorplan.odb
