@@ -483,15 +483,19 @@ Period and budgets
        - 888.9 ps
        - 833.3 ps
 
-  The release's values come out exactly as the figures it was signed off with, so its layouts do not move.
+  The north and crossing budgets were already written as expressions of the period (444.4 ps and 888.9 ps in the
+  release). The rounding rule gives the release exactly the figures it was signed off with, and its layouts are
+  rebuilt after the change and compared byte for byte with the ones built before it.
 
 Stage budget (SG-2)
   A stage loses 25 ps of uncertainty, 5% OCV on the launch clock path, the register's 103 ps of clock to output and
   the data, 35 ps of setup, and about 15 ps of OCV on the uncommon part of the clock path, which does not shrink
   with the period. Logic L then meets 1.05 (L + 103) + 35 + 25 + 15 = P: 672 ps at 888.9 ps and 619 ps at 833.3 ps,
-  8% less. The release lane's worst path of +26.6 ps (ECO 2, R19) would stand at about -27 ps. 619 ps is the bar for
-  any rebalance and for a stage's wire share. The SRAM read (240 ps with its derate) and the stage 5 compression are
-  the stages nearest to it in the release.
+  8% less. The release lane's worst path of +26.6 ps (ECO 2, R19) loses the whole 55.6 ps and would stand at about
+  -29 ps. 619 ps is the bar for any rebalance and for a stage's wire share between registers. A stage that the SRAM
+  launches has its read of 240 ps (218 ps with the 10% derate) in place of the 103 ps, which leaves 494 ps, so
+  stage 3 keeps only the wires from the macro pins to the read-word register. The SRAM's minimum period (157 ps) and
+  pulse widths are far inside 833.3 ps.
 
 Levers, in order of cost
   After the first placement, the worst paths are read by stage against 619 ps and sorted by cause: cell delay,
@@ -508,7 +512,9 @@ Levers, in order of cost
      holds.
 
   Synthesis runs at the new period, so that it maps the paths for it from the start; the release's synthesis
-  settings otherwise stay.
+  settings otherwise stay. Hold at FF is read in both modes after every lever, not only after a change of
+  threshold voltage: useful skew of 20 ps on a stage register would take the 6 to 9 ps of a scan stitch into it
+  below zero, so skewed registers keep chain neighbours of the same arrival or get hold repair.
 
 Outline (SG-1)
   An area goal alone bounds no shape: a lane one site wider passes its own area goal and breaks the top's width, and
@@ -518,19 +524,32 @@ Outline (SG-1)
   reports the starting utilization that results. The release's own scan netlist with both changes needs about
   2,641 um2 of cells against 5,722 um2 of core less the SRAMs and halos, 46.2%; synthesis at the faster clock adds
   cells, so the start is expected at 46 to 50%. Any excess over 46% is written down as the cost of keeping the
-  outline. The floorplan check takes the fixed outline and the reported utilization for this level. The top derives
-  its die from the lane's abstract, so the same lane gives the release's die of 102.06 x 515.43 um.
+  outline. The floorplan check holds this level to the fixed outline (341 rows, a die of exactly 92.07 x 96.39 um)
+  and to the start measured at its first floorplan within half a point, so that a floorplan that drifts from it
+  fails. The top derives its die from the lane's abstract, so the same lane gives the release's die of
+  102.06 x 515.43 um.
 
 Pins
   The pins keep the release's edges, order and positions: the level's pin shares are the release's, and the
-  outline is the release's, so every pin lands where it did. If one moves, the Integration notes say so.
+  outline is the release's, so every pin lands where it did. A script compares every pin's layer and shape in the
+  grade's routed DEFs with the release's, at the lane and at the top, and lists any that moved. If one moves, the
+  Integration notes say so.
 
 Symbol valid (SG-4)
   In R10 the top delivered ``sym_valid`` up to 119 ps after the budget point: 108.9 ps of repeater tree to lane 2,
   and lane registers up to 10.4 ps early. The speed grade's lane therefore takes it at 542 + 120 = 662 ps, which
   leaves 146 ps inside the lane for the port buffer and the reset gate in front of the stage 1 register, unless a
-  faster top tree is measured at the top's placement. The 30 ps minimum input delay is measured again from the new
-  tree at FF in flat timing.
+  faster top tree is measured at the top's placement. R10's 119 ps leaves only 1 ps of that allowance, so the
+  grade's top tree to each lane pin is read at the top's tree stage, and a tree that takes more is rebuilt before
+  the lane's budget is touched. Inside the lane the 146 ps holds the port buffer, the reset gate, 35 ps of setup and
+  about 15 ps of clock OCV, which leaves about 90 ps of logic (about 120 ps in the release). The 30 ps minimum input
+  delay is measured again from the new tree at FF in flat timing.
+
+North edge
+  The top's side of the north budget holds 833.3 - 417 - 25 and about 15 ps of OCV, 376 ps. The 330 ps that the
+  top needs to lane 3 counts the launching register's 108 ps clock to output, so about 46 ps remain (75 ps in the
+  release). Every north signal leaves a register in the top. The top's sign-off and flat timing of lane 3's north
+  inputs at SS judge the split.
 
 Hold
   More SLVT lowers hold delays, so hold is checked again at FF in both modes after every change of threshold
@@ -546,7 +565,20 @@ Power (SG-3)
   Liberty power and 4.2 mW of cells. At 1.2 GHz that is 10.67 + 6.72 + 4.48 = 21.87 mW, and the cells get 15% more
   for SLVT leakage and upsizing: 22.54 mW, within the 22.6 mW goal. The top's goal of 109.1 mW is four lanes at their
   bound, the shadow SRAMs at 1.2 GHz (17.39 mW) and the top's 1.0 mW of cells scaled the same way. So the cells of a
-  lane may take at most about 5.2 mW, which bounds the SLVT that lever 1 may add.
+  lane may take at most about 5.2 mW, 0.7 mW over the clock's share. Leakage does not scale with the clock, so the
+  grade's first lane run is split into SRAM, switching and leakage power, and the SLVT that lever 1 may add is
+  bounded by the leakage that it measures, not by the 35% share.
+
+IR drop
+  The shares stay the release's: 0.7% for a lane and 1.8% for the top. The release measured 0.25% and 1.24%. About
+  10% more current on the same grid gives about 0.28% and 1.37%.
+
+Testbench
+  The testbench, its cases and the bench patches are locked, so the grade is judged at the bench's own clock
+  periods. Its checks are cycle based, and the clock ratio that it runs (about 2.8 core cycles to a host cycle)
+  differs from the grade's exact 3. The crossings are proved by sign-off's crossing check for each mode, whatever
+  the ratio. The two-flop synchronizers have 55.6 ps less settling time than in the release; we compute no
+  synchronizer MTBF for either.
 
 Congestion and routing
   The lane keeps the release's grid, layers, crossbar and placement density. Upsizing and SLVT change the cells but
