@@ -9,6 +9,11 @@ synth = "build/fast/sdm_lane/synth.v"
 def = "build/fast/sdm_lane/final.def"
 gds = "build/fast/sdm_lane/final.gds"
 
+# The workload runs at the grade's period, which the bench takes as a plusarg, so that power counts the grade's
+# activity.
+[power]
+workload = "+test=workload +seed=1 +cases=build/eco2/src/tests/cases +period_ns=0.83333"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/eco2/src/tb/fakeram_256x128.sv"]

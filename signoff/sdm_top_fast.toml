@@ -17,6 +17,11 @@ gds = "build/fast/sdm_top/final.gds"
 committed = "signoff/sdm_top.sources.toml"
 built = "build/fast/sdm_top/power_sources.toml"
 
+# The workload runs at the grade's period, which the bench takes as a plusarg, so that power counts the grade's
+# activity.
+[power]
+workload = "+test=workload +seed=1 +cases=build/eco2/src/tests/cases +period_ns=0.83333"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/eco2/src/tb/fakeram_256x128.sv"]
