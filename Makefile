@@ -396,7 +396,7 @@ ci-fast-pins: $(LANE)/2_place.odb $(FAST_LANE)/2_place.odb
 	$(PYTHON) scripts/compare_pins.py $(LANE)/placed.def $(CI)/fast_pins/moved.def; \
 	    test $$? -eq 1 || { echo "ci-fast-pins: a moved pin was not found"; exit 1; }
 
-ci-fast-lane-early: $(FAST_LANE)/2_place.odb
+ci-fast-lane-early: $(FAST_LANE)/2_place.odb fast-constraints
 	signoff run signoff/sdm_lane_fast.toml --early $(FAST_LANE)/placed.def -j $(THREADS) --out $(CI)/fast_lane_early
 
 ci-fast-top-early: $(FAST_TOP)/synth.v fast-constraints
@@ -1007,6 +1007,7 @@ sdm_top_fast-equiv: $(FAST_TOP)/final.v $(FAST_TOP)/synth.v
 $(eval $(call signoff_revision,fast,$(ECO2)/src,FLAT_SDC_func='$(addprefix $(FAST_SDC)/,sdm_top.case_func.sdc sdm_top.sdc)' FLAT_SDC_shift='$(addprefix $(FAST_SDC)/,sdm_top.case_shift.sdc sdm_top.shift.sdc)'))
 
 signoff-fast-build: fast-constraints
+sdm_lane_fast-early sdm_lane_fast-signoff sdm_top_fast-early sdm_top_fast-signoff: fast-constraints
 signoff-fast-equiv: sdm_lane_fast-equiv sdm_top_fast-equiv
 signoff-fast-pins: pins-fast
 signoff-fast-floorplan-lane: floorplan-lane-fast

@@ -69,6 +69,23 @@ sdm_lane_eco2,setup_slack_ns,0.02655
 sdm_lane_eco2,synth_cells,15802
 sdm_lane_eco2,timed_endpoints,15844
 sdm_lane_eco2,wire_length_um,89645.6
+sdm_lane_fast,bench_decision_latency,9
+sdm_lane_fast,bench_llrs_per_cycle,24
+sdm_lane_fast,bench_stream_end_ns,12133.1
+sdm_lane_fast,bench_stream_start_ns,9047.8
+sdm_lane_fast,bench_symbols_per_cycle,4
+sdm_lane_fast,cell_area_um2,2920.68
+sdm_lane_fast,core_area_um2,8278.01
+sdm_lane_fast,die_area_um2,8874.63
+sdm_lane_fast,excepted_endpoints,0
+sdm_lane_fast,exceptions,2
+sdm_lane_fast,hold_slack_ns,0.010051
+sdm_lane_fast,period_ns,0.833333
+sdm_lane_fast,power_mw,21.601
+sdm_lane_fast,setup_slack_ns,0.031444
+sdm_lane_fast,synth_cells,15899
+sdm_lane_fast,timed_endpoints,15844
+sdm_lane_fast,wire_length_um,88704.9
 sdm_top,bench_decision_latency,9
 sdm_top,bench_llrs_per_cycle,24
 sdm_top,bench_stream_end_ns,12133.1
