@@ -210,24 +210,24 @@ TOP_SDC = constraints/sdm_top.sdc constraints/sdm_top.case_func.sdc
 top_sdc = $(1)/sdm_top.sdc $(1)/sdm_top.case_func.sdc
 lane_routed_views = $(addprefix $(1)/views/,sdm_lane.lef sdm_lane_ss.lib sdm_lane_tt.lib sdm_lane_ff.lib)
 
-# $(call top_layout,LEVEL,FOLDER,LANE_FOLDER,CONSTRAINTS,PIN_REFERENCE)
+# $(call top_layout,LEVEL,FOLDER,LANE_FOLDER,CONSTRAINTS,SETTINGS,PIN_REFERENCE)
 define top_layout
 $(1)_EARLY_RUN = RESULTS_DIR=$(2) SDC_FILE=$(4)/sdm_top.sdc LANE_LEF=$(3)/sdm_lane.lef LANE_LIB=$(3)/sdm_lane_ss.lib $$(PNR_RUN)
-$(1)_RUN = RESULTS_DIR=$(2) SDC_FILE=$(4)/sdm_top.sdc LANE_LEF=$(3)/views/sdm_lane.lef LANE_LIB=$(3)/views/sdm_lane_ss.lib $$(PNR_RUN)
+$(1)_RUN = RESULTS_DIR=$(2) SDC_FILE=$(4)/sdm_top.sdc LEVEL_SETTINGS=$(5) LANE_LEF=$(3)/views/sdm_lane.lef LANE_LIB=$(3)/views/sdm_lane_ss.lib $$(PNR_RUN)
 
-$(call stamp_rule,$(1).floorplan,flow/top/floorplan.tcl $(2)/synth.v $(4)/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib $(if $(5),flow/pins.tcl $(5)),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).floorplan,flow/top/floorplan.tcl $(2)/synth.v $(4)/sdm_top.sdc flow/top/pdn.tcl $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib $(if $(6),flow/pins.tcl $(6)),$(PLATFORM_DIR))
 $(2)/floorplan.odb: $(BUILD)/stamps/$(1).floorplan
-	$(if $(5),PIN_REFERENCE=$(5)) $$($(1)_EARLY_RUN) -log $(2)/floorplan.log flow/top/floorplan.tcl
+	$(if $(6),PIN_REFERENCE=$(6)) $$($(1)_EARLY_RUN) -log $(2)/floorplan.log flow/top/floorplan.tcl
 
 $(call stamp_rule,$(1).place,flow/top/place.tcl $(2)/floorplan.odb $(call top_sdc,$(4)) $(TOP_FLOW) $(3)/sdm_lane.lef $(3)/sdm_lane_ss.lib,$(PLATFORM_DIR))
 $(2)/place.odb: $(BUILD)/stamps/$(1).place
 	$$($(1)_EARLY_RUN) -log $(2)/place.log flow/top/place.tcl
 
-$(call stamp_rule,$(1).3_cts,flow/top/cts.tcl $(TOP_BACK_FLOW) $(2)/place.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).3_cts,flow/top/cts.tcl $(5) $(TOP_BACK_FLOW) $(2)/place.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
 $(2)/3_cts.odb: $(BUILD)/stamps/$(1).3_cts
 	$$($(1)_RUN) -log $(2)/3_cts.log flow/top/cts.tcl
 
-$(call stamp_rule,$(1).4_route,flow/top/route.tcl $(TOP_BACK_FLOW) $(2)/3_cts.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
+$(call stamp_rule,$(1).4_route,flow/top/route.tcl $(5) $(TOP_BACK_FLOW) $(2)/3_cts.odb $(call top_sdc,$(4)) $(call lane_routed_views,$(3)),$(PLATFORM_DIR))
 $(2)/4_route.odb: private THREADS = 8
 $(2)/4_route.odb: $(BUILD)/stamps/$(1).4_route
 	$$($(1)_RUN) -log $(2)/4_route.log flow/top/route.tcl
@@ -272,7 +272,7 @@ $(1)-signoff: $(2)/final.def $(2)/final.gds $(2)/synth.v $(call lane_routed_view
 .PHONY: $(addprefix $(1)-,floorplan place cts route final gds picture routed-picture early signoff)
 endef
 
-$(eval $(call top_layout,sdm_top,$(TOP),$(LANE),constraints))
+$(eval $(call top_layout,sdm_top,$(TOP),$(LANE),constraints,flow/levels/sdm_top.tcl))
 
 # TEST CASES
 cases:
@@ -895,7 +895,7 @@ $(COMPACT_TOP)/synth.v: $(BUILD)/stamps/sdm_top_compact.synth $(ECO2)/src/design
 	$(call synthesize,sdm_top,$(addprefix $(ECO2)/src/,$(TOP_RTL)),constraints/sdm_top.sdc,rst_n hresetn,sdm_lane,u_core_reset.release_*)
 
 $(eval $(call lane_layout,sdm_lane_compact,$(COMPACT_LANE),flow/levels/sdm_lane_compact.tcl,$(LANE_SDC)))
-$(eval $(call top_layout,sdm_top_compact,$(COMPACT_TOP),$(COMPACT_LANE),constraints))
+$(eval $(call top_layout,sdm_top_compact,$(COMPACT_TOP),$(COMPACT_LANE),constraints,flow/levels/sdm_top.tcl))
 
 # The floorplan checks of the derivative, with its own utilization.
 floorplan-lane-compact: $(COMPACT_LANE)/2_place.odb
@@ -964,7 +964,7 @@ $(FAST_TOP)/synth.v: $(BUILD)/stamps/sdm_top_fast.synth $(ECO2)/src/design.json
 # The grade keeps the release's pins: the lane's from the release lane's floorplan, which every revision keeps,
 # and the top's from the release's routed top.
 $(eval $(call lane_layout,sdm_lane_fast,$(FAST_LANE),flow/levels/sdm_lane_fast.tcl,$(FAST_SDC)/sdm_lane.sdc,$(LANE)/1_floorplan.def))
-$(eval $(call top_layout,sdm_top_fast,$(FAST_TOP),$(FAST_LANE),$(FAST_SDC),$(TOP)/final.def))
+$(eval $(call top_layout,sdm_top_fast,$(FAST_TOP),$(FAST_LANE),$(FAST_SDC),flow/levels/sdm_top_fast.tcl,$(TOP)/final.def))
 
 # Setup at SS on the grade's netlists, with ideal clocks and no wires.
 timing-synth-fast: $(FAST_LANE)/synth.v $(FAST_TOP)/synth.v

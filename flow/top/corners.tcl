@@ -140,3 +140,18 @@ proc report_clock_balance {scenes channel} {
     }
     return $offsets
 }
+
+# FLAT REFERENCE
+# Flat timing counts the port budgets from the mean of all registers, which the lanes' registers dominate. Where
+# the lanes are clocked before the top's registers at FF, the core-clock inputs' minimum delay is moved to the
+# lanes' mean less a margin, so that hold repair pads them for flat timing as well. Takes the lanes' offsets from
+# the top's registers at FF.
+proc set_inputs_from_lane_mean {lane_offsets margin} {
+    set shift [expr {min(0.0, [tcl::mathop::+ {*}$lane_offsets] / [llength $lane_offsets]) - $margin}]
+    set inputs [list sym_valid {sym_data[*]} scan_en test_mode]
+    for {set chain 0} {$chain <= 50} {incr chain} {
+        lappend inputs "scan_in\[$chain\]"
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min $shift [get_ports $inputs]
+    puts [format "flat reference: core-clock inputs at %.1f ps from the top's registers for hold" $shift]
+}

@@ -1,6 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] views.tcl]
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
 
+source_level_settings $flow_dir/levels/sdm_top.tcl
+
 read_db $build_dir/place.odb
 set_kit_rules
 define_top_scenes {SS TT FF}
@@ -47,6 +49,16 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # The test inputs are freed again, so that the scan paths get their hold buffers too. Hold is worst at FF
 # for most paths and at TT for the symbol inputs, so both scenes count.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+if {$top_flat_input_hold} {
+    set lane_offsets {}
+    foreach {scene sink offset} $offsets {
+        if {$scene eq "fast" && [string match u_lane* $sink]} {
+            lappend lane_offsets $offset
+        }
+    }
+    set_inputs_from_lane_mean $lane_offsets $top_flat_hold_margin
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

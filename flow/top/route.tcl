@@ -1,6 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] views.tcl]
 source [file join [file dirname [file normalize [info script]]] corners.tcl]
 
+source_level_settings $flow_dir/levels/sdm_top.tcl
+
 read_db $build_dir/3_cts.odb
 set_kit_rules
 define_top_scenes {SS TT FF}
@@ -120,6 +122,11 @@ global_route -start_incremental
 read_sdc [file rootname $sdc].case_func.sdc
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
+if {$top_flat_input_hold} {
+    set mean [top_register_mean fast]
+    set_inputs_from_lane_mean [lmap lane [get_cells -filter "ref_name == sdm_lane" *] {
+        lane_offset [get_full_name $lane] fast $mean}] $top_flat_hold_margin
+}
 repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
