@@ -285,3 +285,122 @@ answered from them here.
      - low
      - the plan gives the measured widths and each term of the top's height.
      - R15 and R16 floorplan logs
+
+Speed grade
+-----------
+
+The specification's review of the speed grade's limits gave SG-1 to SG-4. The plan's section on the speed grade
+then had a fresh review that read only the requirements and that section (FR-1 to FR-12). Cases that needed the
+limits files or the release's run records, which that review did not have, were answered from them here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover and result
+   * - SG-1
+     - An area goal alone bounds no shape. A lane one site wider passes its own goal and fails the top's, and 46%
+       with the changes' cells grows the lane past both.
+     - high
+     - the lane's core is a setting of the level (the release's 89.91 x 92.07 um); the start is reported and the
+       pins are taken from the release's layouts.
+     - R21: start 46.7% (0.7 point over 46%), die 92.07 x 96.39 um; R20 showed 289 of 348 pins moved by the pin
+       placer, R21 and R22 keep every pin of the release at both levels (``make pins-fast``)
+   * - SG-2
+     - About 15 ps of OCV on the uncommon clock path does not shrink with the period, so a stage keeps 619 ps of
+       logic against 672 ps, and the release lane's worst path would stand at about -27 ps.
+     - high
+     - 619 ps is the plan's bar; synthesis runs at the grade's period; the worst paths are read by stage at the
+       first placement.
+     - R21: every stage met at placement (worst +35.4 ps, stage 4), routed lane +31.4 ps in sign-off; no lever
+       beyond the flow's repair was needed
+   * - SG-3
+     - The SRAM power of the requirements stands for a read every cycle at 1.125 GHz and scales with the clock.
+     - medium
+     - the limits scale it (6.4 and 4.27 mW); the goals allow the cells 15% more than the clock gives.
+     - R21: lane 21.60 mW against 22.6 mW (17.39 mW SRAM, 4.21 mW cells, 0.28 mW of it leakage)
+   * - SG-4
+     - In R10 the top delivered ``sym_valid`` up to 119 ps after the budget point, which leaves the lane 146.6 ps
+       at 662 ps.
+     - medium
+     - the lane takes ``sym_valid`` at 542 + 120 = 662 ps; the top's tree is read at its tree stage and the 30 ps
+       minimum is measured again in flat timing at FF.
+     - R21: the lane's ``sym_valid`` path has +49.5 ps at placement and is the lane's worst routed path (+33.2 ps in
+       the flow); R22: flat timing with the flow's extraction gives it +45.8 ps of setup at SS and +37.6 ps of hold at FF at the lane registers
+   * - FR-1
+     - The 619 ps bar assumes a register launch; a stage launched by the SRAM keeps only 494 ps. The release lane's
+       path would be at -29 ps, not -27.
+     - high
+     - the plan gives the SRAM-launched bar (494 ps) and keeps stage 3 to the wires from the macro; the SRAM's
+       157 ps minimum period is far inside 833.3 ps.
+     - R21: stage 3 (SRAM to read-word register) has +528.0 ps at placement; sign-off's slack check covers the
+       macro's setup and minimum period
+   * - FR-2
+     - A floorplan check that takes the reported utilization compares it with itself.
+     - high
+     - the check holds the grade's start to the figure of its first floorplan within half a point and to the
+       fixed outline; the excess over 46% is written down.
+     - R21: ``lane_fast`` reads 46.72%; its damaged copies (a tenth of the rows dropped, a row added) fail
+       (``floorplan_faults.py --level lane_fast``, 12 of 12)
+   * - FR-3
+     - Useful skew on a stage register breaks the hold of the scan stitch into it at FF.
+     - high
+     - hold is read in both modes at FF after every lever; no useful skew was used.
+     - R21, R22: hold at FF in both modes after routing, lane +10.1 ps, top +7.9 ps in sign-off; flat FF +7.9 ps after R22's fix of the inputs' hold
+   * - FR-4
+     - The lane's power goal leaves almost nothing, and leakage does not scale with the clock.
+     - medium
+     - the first lane run is split into SRAM, switching and leakage power.
+     - R21: 21.60 mW, 1.0 mW under the goal; leakage 0.28 mW at TT, so SLVT was not the bound
+   * - FR-5
+     - The locked bench runs the release's clocks: the clock ratio, the power activity and the synchronizers'
+       settling time differ at the grade's period.
+     - high
+     - the workload runs at the grade's period through the bench's plusarg; sign-off's crossing check proves the
+       crossings in every mode; the plan states the rest.
+     - R21: the first whole run failed power until the workload ran at 0.83333 ns; then PASS. MTBF is not
+       computed (listed in the README)
+   * - FR-6
+     - The north budget's split hides what the 330 ps to lane 3 contains.
+     - medium
+     - the plan states that it counts the 108 ps clock to output and gives the top's 376 ps; every north signal
+       leaves a top register.
+     - R22: the top's sign-off times these paths with the grade's constraints; SIGNOFF PASS with setup +19.4 ps, flat SS +35.4 ps
+   * - FR-7
+     - The ``sym_valid`` allowance of 120 ps keeps 1 ps over R10's tree, measured on another placement.
+     - medium
+     - the top's tree is read at its tree stage and rebuilt before the lane's budget is touched.
+     - R22: the four lane pins within 0.7 ps at SS; flat ``sym_valid`` setup +45.8 ps at SS (flow extraction)
+   * - FR-8
+     - The west budget scales with the period, but the requirements give 578 ps.
+     - medium
+     - none: the specification's limits set the west edge at 65% of the period (541.7 ps).
+     - the grade's limits files; sign-off's ``sdc`` check holds the constraints to them
+   * - FR-9
+     - IR drop is not addressed for the higher current.
+     - medium
+     - the plan states the shares (0.7% lane, 1.8% top) and the expected drop.
+     - R21: lane 0.26%; R22: top 1.31%
+   * - FR-10
+     - The limits file does not hold the grade's own bars, and "at most" bounds admit a smaller die with moved pins.
+     - medium
+     - the lane port budgets live in the grade's sign-off configuration; the outline is fixed by the floorplan
+       and its check; every pin is compared with the release's.
+     - R21, R22: sign-off ``sdc`` with the grade's budgets, floorplan check and ``make pins-fast``
+   * - FR-11
+     - The shared constraints change the frozen release's files.
+     - medium
+     - the rounding rule gives the release exactly its figures; the rebuilt release is compared with one built
+       before the change.
+     - R20: every release and derivative level's final DEF byte for byte equal to the build of ``7ad2771``
+   * - FR-12
+     - The plan's own skew and equivalence scripts repeat sign-off's checks, and equivalence after a rebalance is
+       undefined.
+     - medium
+     - the port-register skew and the equivalence of the routed netlists are the project's own checks that the
+       speed grade's job asks for, beside sign-off's; no rebalance was made.
+     - R22: ``make signoff-fast-port-skew``, ``sdm_lane_fast-equiv`` and ``sdm_top_fast-equiv`` EQUIVALENT

@@ -184,3 +184,46 @@ above assumes, each rail still has two columns of bumps over it (VDD at 9.6 and 
 34.6 and 84.6 um). A grid that is not centred can leave one rail a single column, and the IR analysis must then be
 repeated with those bumps.
 
+
+Speed grade
+-----------
+
+The speed grade is the revision with both engineering changes, laid out again for a core clock of 1.2 GHz in the
+release's outline. Its ports, functions, host clock and supply model are those of the revision with both changes,
+and ``make handoff`` writes its views into ``build/handoff/fast/`` with the same file names as the other folders.
+The constraints in that folder carry the grade's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 and 1.1
+     - Speed grade
+   * - Core clock ``clk``
+     - 1.125 GHz (888.9 ps)
+     - 1.2 GHz (833.3 ps)
+   * - West inputs and outputs (``sym_*``, ``dec_*``), outside the block
+     - 578 ps
+     - 542 ps (65% of the period)
+   * - East outputs (``llr_*``), outside the block
+     - 400 ps
+     - 400 ps
+   * - AHB-Lite, ``hclk``
+     - 400 MHz, 1.125 ns each side
+     - same
+   * - Block outline (um)
+     - 102.06 x 515.43
+     - same
+   * - Lane outline (um)
+     - 92.07 x 96.39
+     - same
+   * - SRAM power that the analysis adds a macro
+     - 6.0 and 4.0 mW
+     - 6.4 and 4.27 mW
+   * - Power on the workload, lane and block
+     - 20.56 and 99.56 mW (revision with both changes)
+     - 21.60 and 104.90 mW
+
+Every pin of the block, and of each lane, has the layer, shape and place that it has in release 1.0:
+``make pins-fast`` compares the grade's routed DEFs with the release's and finds no pin moved. The bump pattern,
+the supply straps and the bump source points are the release's, so the supply analysis above holds unchanged.

@@ -211,6 +211,38 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - as R14 to R17
      - ``r18_release_1_1.rst``
+   * - R20
+     - speed-grade lane
+     - routed, pins by the pin placer; release rebuilt byte for byte after the constraint change
+     - +14.4 (flow); +32.9 at placement
+     - 0
+     - +9.6 (flow)
+     - 8 tracks at placement repair, 0 routed
+     - 0
+     - 2,669 at the floorplan
+     - ``r20_fast_lane.rst``
+   * - R21
+     - speed-grade lane
+     - the release's pins; SIGNOFF PASS at 833.3 ps (recorded), after a first run that failed power on the
+       workload's period
+     - +31.4
+     - 0
+     - +10.1
+     - 5 tracks at placement repair, 0 routed
+     - 0
+     - 2,920.7 (sign-off)
+     - ``r20_fast_lane.rst``
+   * - R22
+     - speed-grade top
+     - SIGNOFF PASS, then flat hold at FF missed by 9.9 ps; inputs' hold repaired from the lanes' mean; SIGNOFF
+       PASS (recorded)
+     - +19.4; flat +35.4
+     - 0
+     - +7.9; flat +7.9
+     - 0
+     - 0
+     - 842.9 (top's own cells)
+     - ``r22_fast_top.rst``
 
 RTL freeze
 ----------

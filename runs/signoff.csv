@@ -159,3 +159,21 @@ sdm_top_eco2,setup_slack_ns,0.039533
 sdm_top_eco2,synth_cells,2120
 sdm_top_eco2,timed_endpoints,6085
 sdm_top_eco2,wire_length_um,179968
+sdm_top_fast,bench_decision_latency,9
+sdm_top_fast,bench_llrs_per_cycle,24
+sdm_top_fast,bench_stream_end_ns,12133.1
+sdm_top_fast,bench_stream_start_ns,9047.8
+sdm_top_fast,bench_symbols_per_cycle,4
+sdm_top_fast,cell_area_um2,842.943
+sdm_top_fast,core_area_um2,52050.2
+sdm_top_fast,die_area_um2,52604.8
+sdm_top_fast,excepted_endpoints,1282
+sdm_top_fast,exceptions,15
+sdm_top_fast,hold_slack_ns,0.007924
+sdm_top_fast,max_delays_ns,10.8333
+sdm_top_fast,period_ns,0.833333
+sdm_top_fast,power_mw,104.903
+sdm_top_fast,setup_slack_ns,0.019364
+sdm_top_fast,synth_cells,2132
+sdm_top_fast,timed_endpoints,6085
+sdm_top_fast,wire_length_um,178097
