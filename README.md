@@ -31,7 +31,8 @@ gave SIGNOFF PASS against their locked limits and were recorded (R21, R22, at `a
 checks passed on them: flat timing in both modes at SS and FF, port-register skew, scan shift, the four-state runs,
 SLVT share, the floorplan checks, the pin compare with release 1.0 and the equivalence proofs. Release 1.2 is not
 made yet: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` over all ten levels has not been run. The
-constraint change that the grade needed left every earlier level byte for byte as it was (R20, R22).
+constraint change that the grade needed left every earlier level byte for byte as it was (R20, R22). CI passed 24
+of 24 in 1,477 s on a clean clone of `a8ac72d` with an empty HOME, beside a whole sign-off run on the same machine.
 
 Figures below come from R19, and the speed grade's from R21 and R22.
 
