@@ -243,6 +243,17 @@ sign-off deck where a sign-off run was made). Area is the standard-cell area wit
      - 0
      - 842.9 (top's own cells)
      - ``r22_fast_top.rst``
+   * - R23
+     - speed grade
+     - both whole runs with ``--release`` from a clean checkout of ``a8ac72d``: SIGNOFF PASS, lock and record pass;
+       layouts byte for byte R21's and R22's
+     - lane +31.4, top +19.4
+     - 0
+     - lane +10.1, top +7.9
+     - 0
+     - 0
+     - as R21, R22
+     - ``r23_fast_clean.rst``
 
 RTL freeze
 ----------

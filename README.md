@@ -71,7 +71,8 @@ What is open:
 
 - Release 1.2 is not made. The clean-checkout `make signoff SIGNOFF_FLAGS=--release` over all ten levels (about two
   hours) has not been run, so no commit is named release 1.2. The speed grade's two whole runs passed and were
-  recorded in a working tree (R21, R22); R23 repeats them from a clean checkout with the release bars.
+  recorded (R21, R22). From a clean checkout of `a8ac72d` both gave SIGNOFF PASS again with the release bars, and
+`record` passed (R23).
 - The speed grade's lanes start at 46.7% utilization, 0.7 point over the requirements' 46%, which is the cost of
   keeping the release's outline with the changes' cells and synthesis at the faster clock.
 - The speed grade's lanes are clocked 12 to 19 ps before the top's registers at FF (0 to 6 ps in the release), because
